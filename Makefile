@@ -14,7 +14,7 @@ export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
 
-.PHONY: all synth floorplan pdn scan global_place place cts route recover finish views clock-report \
+.PHONY: all synth floorplan pdn scan global_place place cts route recover eco finish views clock-report \
         clock-report-cts vt-report scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad \
         check-constraints check-constraints-bad image clean-flow bench xcheck signoff-function signoff-early signoff test FORCE
 
@@ -33,7 +33,7 @@ define stage
 		rm -f $(BUILD)/$(1).hash; \
 		if $(3) > $(BUILD)/$(1).log 2>&1; then \
 			echo "$$hash" > $(BUILD)/$(1).hash; \
-			grep -E "^(floorplan|scan|place|cts|route|recover|final|views):" $(BUILD)/$(1).log || true; \
+			grep -E "^(floorplan|scan|place|cts|route|recover|eco|final|views):" $(BUILD)/$(1).log || true; \
 		else \
 			tail -30 $(BUILD)/$(1).log; rm -f $@; exit 1; \
 		fi; \
@@ -81,7 +81,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb FORCE
 
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/cts.odb FORCE
-	$(call stage,route,$< flow/route.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/route.tcl)
+	$(call stage,route,$< flow/route.tcl flow/routing.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/route.tcl)
 
 recover: $(BUILD)/recover.odb
 $(BUILD)/recover.odb: $(BUILD)/route.odb FORCE
@@ -96,9 +96,13 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/recover.odb FORCE
+	$(call stage,eco,$< flow/eco.tcl flow/routing.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/eco.tcl)
+
 finish: $(BUILD)/final.gds
-$(BUILD)/final.odb: $(BUILD)/recover.odb FORCE
-	$(call stage,finish,$< flow/finish.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),$(OPENROAD) flow/finish.tcl)
+$(BUILD)/final.odb: $(BUILD)/eco.odb FORCE
+	$(call stage,finish,$< flow/finish.tcl flow/routing.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),$(OPENROAD) flow/finish.tcl)
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/final.def $@ lalibela_cce \
 		"$(STREAM_LEFS)" "$(STREAM_GDS)" fakeram > $(BUILD)/stream.log 2>&1 || { tail $(BUILD)/stream.log; rm -f $@; exit 1; }

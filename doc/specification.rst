@@ -373,10 +373,11 @@ Floorplan
    south:   scan_en test_mode scan_in (west part), scan_out (east part)
 
 The events enter on the west edge, where the dispatcher and its FIFO sit, and the updates leave from the merge on
-the east edge. Each lane is a column about 64 um wide. Its state macro stands flush with the south core edge,
+the east edge. Each lane is a column about 51 um wide. Its state macro stands flush with the south core edge,
 mirrored (MY) so its pins face east. Its timer macro stands beside it, unmirrored (R0) so its pins face west,
-leaving a channel of about 14 um between the two pin edges for the loop datapath. The rest of the lane sits above
-its timer macro and in the gap of about 16 um east of it, and the register band with the profiles runs along the
+leaving a channel of about 14 um between the two pin edges for the loop datapath. The timer's blank east edge backs
+onto the next lane's state macro with only the two halos between them, so no logic stands behind a macro. The rest
+of the lane sits above its timer macro, and the register band with the profiles runs along the
 north edge above the state macros, about 30 um tall. The macros keep a 2 um halo. Lane 0 starts at about x = 20
 um. Macros stay unrotated, because their metal-4 pins need horizontal access. Signals may cross the macros on M5
 to M7.

@@ -80,29 +80,37 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# The tree is built with LVT buffers at double width and spacing on M5 and M6, which
-# halves the wire resistance and the coupling on the trunk and branches.
+# The tree is built with SLVT buffers on M5 and M6. The tree builder treats the clock
+# gates as macros and pads the register tree and the gates' feeds with chains of delay
+# buffers to balance them (88 ps at SS ahead of the ungated registers in run 005).
+# Those chains are taken out again here, and the gates and ungated leaves are balanced
+# by where they hang on the tree instead, which costs no delay.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -repair_clock_nets -apply_ndr none
 
-create_ndr -name clock_double -width {M5:M6 *2} -spacing {M5:M6 *2}
-set root_net [$clock_port getNet]
-set tree_nets 0
-foreach net [clock_tree_nets $root_net {^(BUF|INV|ICG)}] {
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-            incr sinks
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
         }
     }
-    if {$sinks == 0} {
-        assign_ndr -ndr clock_double -net [$net getName]
-        incr tree_nets
-    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
 }
-puts "cts: $tree_nets tree nets on the double-width rule"
+puts "cts: $removed delay buffers taken out of the tree"
+
+set clock_port [$block findBTerm clk]
+set root_net [$clock_port getNet]
 
 # Ungated leaves
 proc leaf_nets {root_net} {
@@ -203,27 +211,22 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-# Clock gates on the trunk and branches
-# The tree builder balances the clock gates' branches coarsely, up to 100 ps apart at
-# SS, and hangs the divider's gate on a leaf, a whole tree behind core_clk. Each gate
-# therefore moves to the ungated tree net within reach whose arrival at SS brings the
-# mean arrival of the gate's own flops nearest a common target. The target is the mean
-# arrival of the ungated flops for the lane and profile gates, and the mean core_clk
-# arrival for the divider's gate.
-proc mean_arrival {clock} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            set total [expr {$total + [get_property $pin arrival_max_rise]}]
-            incr count
-        }
-    }
-    return [expr {$total / $count}]
-}
-
+# Branch heads balanced by padding
+# With the delay chains gone, every branch head, a clock gate or an ungated leaf
+# buffer with its flops or macro, is brought to one target: the latest mean arrival
+# of a gate branch as the tree builder left it, which therefore needs nothing. Each
+# earlier head takes a chain of clock buffers at its clock input, sized from its
+# deficit and the chain buffer's measured delay, three passes in turn. The chain
+# buffer has about the input load of the leaf buffers, so that a padded head leaves
+# the net above it as it was. The divider's gate is padded to the same target, which
+# puts axi_clk's mean on core_clk's.
 proc pin_arrival {iterm} {
-    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "cts: no clock arrival at $name ($arrival)"
+    }
+    return $arrival
 }
 
 proc sink_mean {net} {
@@ -241,81 +244,106 @@ proc sink_mean {net} {
     return [expr {$count ? $total / $count : 0.0}]
 }
 
-proc hang_gate {gate target reach} {
-    global root_net
-    set clock_pin [$gate findITerm CLK]
-    set wanted [expr {$target - [sink_mean [[$gate findITerm GCLK] getNet]] + [pin_arrival $clock_pin]}]
-    lassign [$gate getLocation] gate_x gate_y
-    set best [$clock_pin getNet]
-    set best_error [expr {abs([pin_arrival $clock_pin] - $wanted)}]
-    foreach net [clock_tree_nets $root_net {^(BUF|INV)}] {
-        set load ""
-        set near 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set load $iterm
-            } else {
-                lassign [[$iterm getInst] getLocation] x y
-                set near [expr {abs($x - $gate_x) + abs($y - $gate_y) <= $reach}]
-            }
-        }
-        if {[$net getBTermCount] > 0} {
-            set near 1
-        }
-        if {$near && $load ne ""} {
-            set error [expr {abs([pin_arrival $load] - $wanted)}]
-            if {$error < $best_error} {
-                set best $net
-                set best_error $error
-            }
-        }
+# Clock input and output of a branch head: a gate's CLK and GCLK or a buffer's A and Y
+proc head_pins {head} {
+    if {[string match ICG* [[$head getMaster] getName]]} {
+        return [list [$head findITerm CLK] [$head findITerm GCLK]]
     }
-    set old_net [$clock_pin getNet]
-    if {$best eq $old_net} {
-        return $best_error
+    return [list [$head findITerm A] [$head findITerm Y]]
+}
+
+# The chain buffer is the smallest of the tree's own.
+set cts_delay_buffer [lindex $cts_buffers end]
+
+proc pad_head {head target stage_delay final} {
+    global block cts_delay_buffer
+    lassign [head_pins $head] clock_pin output
+    set deficit [expr {$target - [sink_mean [$output getNet]]}]
+    set count [expr {int($final ? round($deficit / $stage_delay) : floor($deficit / $stage_delay))}]
+    if {$count <= 0} {
+        return {}
     }
+    set net [$clock_pin getNet]
+    lassign [$head getLocation] x y
+    set master [[ord::get_db] findMaster $cts_delay_buffer]
+    set added {}
     $clock_pin disconnect
-    $clock_pin connect $best
-
-    # Buffers that served the gate alone go with its old branch.
-    while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-        set driver [[lindex [$old_net getITerms] 0] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set input_net [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old_net
-        set old_net $input_net
+    for {set i 0} {$i < $count} {incr i} {
+        set name clkpad_[incr ::pad_count]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set pad_net [odb::dbNet_create $block ${name}_net]
+        $pad_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $pad_net
+        set net $pad_net
+        lappend added $buffer
     }
-    return $best_error
+    $clock_pin connect $net
+    return $added
 }
 
-set gate_reach 60.0
-set reach [ord::microns_to_dbu $gate_reach]
-set lane_gates {}
+set heads {}
+set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate_inst} {
-        lappend lane_gates $inst
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend heads $inst
+        if {$inst ne $gate_inst} {
+            lappend gates $inst
+        }
     }
 }
-foreach pass {1 2} {
-    report_checks -path_delay max -group_path_count 1 > /dev/null
-    set ungated_mean [sink_mean $root_net]
-    set worst 0.0
-    foreach gate $lane_gates {
-        set worst [expr {max($worst, [hang_gate $gate $ungated_mean $reach])}]
-    }
-    estimate_parasitics -placement
-    puts [format "cts: pass %d, %d clock gates hung for %.1f ps at SS, worst %.1f ps off" \
-        $pass [llength $lane_gates] $ungated_mean $worst]
+foreach leaf [leaf_nets $root_net] {
+    lappend heads [lindex $leaf 1]
 }
 report_checks -path_delay max -group_path_count 1 > /dev/null
-set core_mean [mean_arrival core_clk]
-set error [hang_gate $gate_inst $core_mean [ord::microns_to_dbu 1000]]
-estimate_parasitics -placement
-puts [format "cts: divider gate %.1f ps off, axi_clk mean arrival %.1f ps, core_clk %.1f ps (ss)" \
-    $error [mean_arrival axi_clk] [mean_arrival core_clk]]
+set target 0.0
+foreach gate $gates {
+    set target [expr {max($target, [sink_mean [[lindex [head_pins $gate] 1] getNet]])}]
+}
+set pad_count 0
+set stage_delay 20.0
+foreach pass {1 2 3} {
+    set padded {}
+    foreach head $heads {
+        set padded [concat $padded [pad_head $head $target $stage_delay [expr {$pass == 3}]]]
+    }
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 1 > /dev/null
+    if {[llength $padded]} {
+        set total 0.0
+        foreach buffer $padded {
+            set load [lindex [[[$buffer findITerm Y] getNet] getITerms] end]
+            set total [expr {$total + [pin_arrival $load] - [pin_arrival [$buffer findITerm A]]}]
+        }
+        set stage_delay [expr {$total / [llength $padded]}]
+    }
+    set worst 0.0
+    foreach head $heads {
+        set worst [expr {max($worst, abs([sink_mean [[lindex [head_pins $head] 1] getNet]] - $target))}]
+    }
+    puts [format "cts: padding pass %d, %d heads to %.1f ps at SS, %d buffers at %.1f ps each, worst head %.1f ps off" \
+        $pass [llength $heads] $target [llength $padded] $stage_delay $worst]
+}
+detailed_placement
+
+# Trunk and branch nets on the double-width rule
+create_ndr -name clock_double -width {M5:M6 *2} -spacing {M5:M6 *2}
+set tree_nets 0
+foreach net [clock_tree_nets $root_net {^(BUF|INV|ICG)}] {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {$sinks == 0} {
+        assign_ndr -ndr clock_double -net [$net getName]
+        incr tree_nets
+    }
+}
+puts "cts: $tree_nets tree nets on the double-width rule"
 
 # Setup and hold repair
 repair_timing -setup -setup_margin $setup_margin

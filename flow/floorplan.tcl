@@ -25,7 +25,10 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 
 # Lane macros
 # Each lane's state macro is mirrored so that its pins face east, and its timer
-# macro stands unmirrored so that its pins face west across the channel.
+# macro stands unmirrored so that its pins face west across the channel. The timer's
+# blank east edge backs onto the next lane's state macro with a halo on each side and
+# no rows between them: a wider gap there fills with logic whose paths cross the
+# macros (run 006).
 set lane_macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -45,6 +48,7 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
     set state_height [ord::dbu_to_microns [[$state getMaster] getHeight]]
     set timer_width [ord::dbu_to_microns [[$timer getMaster] getWidth]]
 
+    set lane_pitch [expr {$state_width + $macro_channel + $timer_width + 2 * $macro_halo}]
     set offset [expr {$lane_start_x + $lane * $lane_pitch}]
     set state_x [expr {$core_left + round($offset / $site_width) * $site_width}]
     set timer_x [expr {$state_x + $state_width + $macro_channel}]

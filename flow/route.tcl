@@ -26,6 +26,11 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
 global_connect
+report_checks -path_delay max -corner ss -group_path_count 20 -format end > $out_dir/route_global_setup_ends.rpt
+puts [format "route: after global route and repair, setup WNS %.1f ps (ss), hold WNS %.1f ps (ff)" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+write_db $out_dir/route_global.odb
 
 # Antennas
 # The kit has neither antenna rules nor a diode cell, so there is nothing for repair to
@@ -33,25 +38,12 @@ global_connect
 check_antennas -report_file $out_dir/route_antennas.rpt
 
 # Detailed route
-set_thread_count $route_threads
-detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
-set_thread_count $::env(THREADS)
-set markers 0
-if {[file exists $out_dir/route_drc.rpt]} {
-    set handle [open $out_dir/route_drc.rpt]
-    set markers [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
-    close $handle
-}
-puts "route: $markers DRC markers after detailed route"
+source flow/routing.tcl
+detailed_route_counted $out_dir/route_drc.rpt route
 
-# Extracted parasitics
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/route.spef
-read_spef -corner ss $out_dir/route.spef
-read_spef -corner ff $out_dir/route.spef
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $out_dir/route.odb
+extract_corners $out_dir/route.spef
 
 source flow/report.tcl
 stage_reports route
-
-write_db $out_dir/route.odb

@@ -32,7 +32,6 @@ set core_utilization 54
 set core_aspect 0.5
 set core_margin 2.16
 set lane_start_x 20.0
-set lane_pitch 64.0
 set macro_channel 14.0
 set macro_halo 2.0
 set pin_layer_horizontal M4
@@ -50,8 +49,10 @@ set setup_margin 0
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # Clock tree
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# SLVT clock buffers, x12 and up: with LVT and a BUFx8 level the tree reached 386 ps
+# at SS (run 005), against 350 ps.
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 10

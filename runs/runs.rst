@@ -79,3 +79,27 @@ placed cells without taps and fill. Each row names its record.
      - 64,421
      - 
      - 004_clock_tree
+   * - 006
+     - this commit
+     - 3
+     - placement, trial global route
+     - -13.4 (-60.4 on global-route parasitics, ideal clocks)
+     - -338.5
+     - -7.2 (before hold repair)
+     - 0
+     - not run
+     - 59,124
+     - 
+     - 006_macro_gap
+   * - 007
+     - this commit
+     - 3
+     - clock tree
+     - +0.1
+     - 0.0
+     - +10.0
+     - not run
+     - not run
+     - 63,148
+     - 
+     - 007_clock_padding

@@ -1,0 +1,29 @@
+# Steps shared by the stages that route: the detailed router with its marker count, and
+# extraction read back at both corners
+
+# Detailed route on the routing thread count; prints and returns the marker count.
+proc detailed_route_counted {report stage} {
+    global route_threads
+    set_thread_count $route_threads
+    detailed_route -output_drc $report -verbose 1
+    set_thread_count $::env(THREADS)
+    set markers 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set markers [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
+        close $handle
+    }
+    puts "$stage: $markers DRC markers after detailed route"
+    return $markers
+}
+
+# Extraction with the platform's rules, written and read back at both corners. The
+# database must be written before, since extraction drops the router's patches.
+proc extract_corners {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+}
