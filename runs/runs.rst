@@ -80,7 +80,7 @@ placed cells without taps and fill. Each row names its record.
      - 
      - 004_clock_tree
    * - 006
-     - this commit
+     - 32e7039
      - 3
      - placement, trial global route
      - -13.4 (-60.4 on global-route parasitics, ideal clocks)
@@ -92,7 +92,7 @@ placed cells without taps and fill. Each row names its record.
      - 
      - 006_macro_gap
    * - 007
-     - this commit
+     - 32e7039
      - 3
      - clock tree
      - +0.1
