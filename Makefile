@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
 
 .PHONY: all synth floorplan pdn scan global_place place cts route recover eco finish views clock-report \
-        clock-report-cts vt-report scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad \
+        clock-report-cts vt-report scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-final \
         check-constraints check-constraints-bad image clean-flow bench xcheck signoff-function signoff-early signoff test FORCE
 
 all: views
@@ -217,6 +217,11 @@ check-floorplan: $(BUILD)/global_place.odb
 	@FLOW_DB=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -E "^check"; \
 		test $${PIPESTATUS[0]} -eq 0
 
+# The same targets on the final layout, utilization included
+check-floorplan-final: $(BUILD)/final.odb
+	@FLOW_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan_final.log | grep -E "^check"; \
+		test $${PIPESTATUS[0]} -eq 0
+
 # The bad floorplan must be refused, for the reasons that the case names.
 check-floorplan-bad: $(BUILD)/global_place.odb
 	@FLOW_DB=$(BUILD)/global_place.odb FLOW_CHECK_EDIT=tests/cases/floorplan_bad.tcl \
@@ -258,7 +263,7 @@ signoff-early: $(BUILD)/global_place.odb
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own scripts
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) clock-report vt-report scan-shift scan-shift-bad xcheck || status=1; \
+	$(MAKE) check-floorplan-final clock-report vt-report scan-shift scan-shift-bad xcheck || status=1; \
 	exit $$status
 
 # The CI suite, as the README gives it

@@ -41,8 +41,12 @@ result outline [expr {abs($die_ratio - 2.0) < 0.005 && abs($core_ratio - 2.0) < 
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+# Fill counts as free area, so the figure reads the same on the final layout.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+        continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
