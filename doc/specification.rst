@@ -386,8 +386,10 @@ Clock tree
 ^^^^^^^^^^
 
 The clock enters at the north centre. A trunk runs to the core centre, and a balanced tree built on M5 and M6 with
-double-width, double-spaced wires reaches the lane columns, the dispatcher, the merge and the register band. The
-macros' clock pins hang on the register tree, not on a separate macro tree. The divider's gate sits near the root,
+double-spaced wires reaches the lane columns, the dispatcher, the merge and the register band. The plan asked for
+double width as well, but the kit's width tables allow no wire between the minimum and five times it on M5 and M6,
+so the tree keeps the minimum width (run 008). The macros' clock pins hang on the register tree, not on a separate
+macro tree. The divider's gate sits near the root,
 so ``axi_clk``'s insertion delay stays within about 50 ps of ``core_clk``'s. The targets are 350 ps of insertion
 on ``core_clk``, 420 ps on ``axi_clk`` and 80 ps of skew.
 

@@ -328,8 +328,12 @@ foreach pass {1 2 3} {
 }
 detailed_placement
 
-# Trunk and branch nets on the double-width rule
-create_ndr -name clock_double -width {M5:M6 *2} -spacing {M5:M6 *2}
+# Trunk and branch nets on the double-spacing rule
+# The kit's width tables allow 24 nm and then 120 nm on M5, and 32 nm and then 160 nm
+# on M6, so a double-width wire is illegal there: run 008's first detailed route kept
+# 1,425 markers on M5 on it. The tree's wires keep the minimum width, at twice the
+# minimum spacing.
+create_ndr -name clock_spaced -spacing {M5:M6 *2}
 set tree_nets 0
 foreach net [clock_tree_nets $root_net {^(BUF|INV|ICG)}] {
     set sinks 0
@@ -339,11 +343,11 @@ foreach net [clock_tree_nets $root_net {^(BUF|INV|ICG)}] {
         }
     }
     if {$sinks == 0} {
-        assign_ndr -ndr clock_double -net [$net getName]
+        assign_ndr -ndr clock_spaced -net [$net getName]
         incr tree_nets
     }
 }
-puts "cts: $tree_nets tree nets on the double-width rule"
+puts "cts: $tree_nets tree nets on the double-spacing rule"
 
 # Setup and hold repair
 repair_timing -setup -setup_margin $setup_margin
