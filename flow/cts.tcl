@@ -328,27 +328,6 @@ foreach pass {1 2 3} {
 }
 detailed_placement
 
-# Trunk and branch nets on the double-spacing rule
-# The kit's width tables allow 24 nm and then 120 nm on M5, and 32 nm and then 160 nm
-# on M6, so a double-width wire is illegal there: run 008's first detailed route kept
-# 1,425 markers on M5 on it. The tree's wires keep the minimum width, at twice the
-# minimum spacing.
-create_ndr -name clock_spaced -spacing {M5:M6 *2}
-set tree_nets 0
-foreach net [clock_tree_nets $root_net {^(BUF|INV|ICG)}] {
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-            incr sinks
-        }
-    }
-    if {$sinks == 0} {
-        assign_ndr -ndr clock_spaced -net [$net getName]
-        incr tree_nets
-    }
-}
-puts "cts: $tree_nets tree nets on the double-spacing rule"
-
 # Setup and hold repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

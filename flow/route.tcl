@@ -37,6 +37,38 @@ write_db $out_dir/route_global.odb
 # act on, and the check stands alone.
 check_antennas -report_file $out_dir/route_antennas.rpt
 
+# Trunk and branch nets on the double-spacing rule
+# The rule is set after global route, which then reserves no extra tracks for it: with
+# the rule set at the tree stage the global router took 176 extra passes and 40 minutes
+# to clear its overflow, and without it one pass and 13 seconds (run 008), with M5 and
+# M6 then 12.6% and 28.1% used. The detailed router keeps the spacing. The kit's width
+# tables allow 24 nm and then 120 nm on M5, and 32 nm and then 160 nm on M6, so a
+# double-width wire is illegal there (1,425 markers in run 008's first detailed
+# route): the tree's wires keep the minimum width, at twice the minimum spacing. The
+# chains of padding buffers at the heads are local hops and keep the default rule.
+create_ndr -name clock_spaced -spacing {M5:M6 *2}
+set tree_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clkpad_* [$net getName]]} {
+        continue
+    }
+    set sinks 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                incr sinks
+            }
+        }
+    }
+    if {$loads > 0 && $sinks == 0} {
+        assign_ndr -ndr clock_spaced -net [$net getName]
+        incr tree_nets
+    }
+}
+puts "route: $tree_nets tree nets on the double-spacing rule"
+
 # Detailed route
 source flow/routing.tcl
 detailed_route_counted $out_dir/route_drc.rpt route
