@@ -1,10 +1,16 @@
 # Steps shared by the stages that route: the detailed router with its marker count, and
 # extraction read back at both corners
 
-# Detailed route on the routing thread count; prints and returns the marker count.
+# Detailed route on the routing thread count (ROUTE_THREADS, else the settings' count);
+# prints and returns the marker count. The router's result repeats at a fixed count.
 proc detailed_route_counted {report stage} {
     global route_threads
-    set_thread_count $route_threads
+    set threads $route_threads
+    if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
+        set threads $::env(ROUTE_THREADS)
+    }
+    puts "$stage: detailed route on $threads threads"
+    set_thread_count $threads
     detailed_route -output_drc $report -verbose 1
     set_thread_count $::env(THREADS)
     set markers 0
