@@ -109,69 +109,46 @@ set setup_before [worst ss max]
 set hold_before [worst ff min]
 puts [format "eco: before, setup WNS %.1f ps (ss), hold WNS %.1f ps (ff)" $setup_before $hold_before]
 
-# Setup: cells on missing paths one step faster; a swap that breaks hold is undone.
-set setup_swaps 0
-for {set pass 1} {$pass <= $eco_passes && [worst ss max] < $eco_setup_margin} {incr pass} {
-    set swapped {}
-    foreach inst [path_instances max ss $eco_setup_margin] {
-        set new [next_master $inst faster]
-        set old [$inst getMaster]
-        if {$new ne "NULL" && [$inst swapMaster $new]} {
-            lappend swapped [list $inst $old]
+# Passes of swaps: the cells on the paths that miss one margin go one step, and a swap
+# that breaks the other margin at its pins is undone. Returns the swaps kept.
+proc swap_passes {kind corner margin direction other other_margin label} {
+    global eco_passes
+    set total 0
+    for {set pass 1} {$pass <= $eco_passes && [worst $corner $kind] < $margin} {incr pass} {
+        set swapped {}
+        foreach inst [path_instances $kind $corner $margin] {
+            set new [next_master $inst $direction]
+            set old [$inst getMaster]
+            if {$new ne "NULL" && [$inst swapMaster $new]} {
+                lappend swapped [list $inst $old]
+            }
         }
-    }
-    read_route_spef
-    set undone 0
-    foreach entry $swapped {
-        lassign $entry inst old
-        if {[instance_slack $inst min] < $eco_hold_margin} {
-            $inst swapMaster $old
-            incr undone
-        }
-    }
-    if {$undone > 0} {
         read_route_spef
+        set undone 0
+        foreach entry $swapped {
+            lassign $entry inst old
+            if {[instance_slack $inst $other] < $other_margin} {
+                $inst swapMaster $old
+                incr undone
+            }
+        }
+        if {$undone > 0} {
+            read_route_spef
+        }
+        set kept [expr {[llength $swapped] - $undone}]
+        incr total $kept
+        puts [format "eco: %s pass %d, %d cells one step %s, %d undone, setup WNS %.1f ps (ss), hold WNS %.1f ps (ff)" \
+            $label $pass $kept $direction $undone [worst ss max] [worst ff min]]
+        if {$kept == 0} {
+            break
+        }
     }
-    set kept [expr {[llength $swapped] - $undone}]
-    incr setup_swaps $kept
-    puts [format "eco: setup pass %d, %d cells one step faster, %d undone for hold, setup WNS %.1f ps (ss), hold WNS %.1f ps (ff)" \
-        $pass $kept $undone [worst ss max] [worst ff min]]
-    if {$kept == 0} {
-        break
-    }
+    return $total
 }
 
-# Hold: cells on missing paths one step slower; a swap that breaks setup is undone.
-set hold_swaps 0
-for {set pass 1} {$pass <= $eco_passes && [worst ff min] < $eco_hold_margin} {incr pass} {
-    set swapped {}
-    foreach inst [path_instances min ff $eco_hold_margin] {
-        set new [next_master $inst slower]
-        set old [$inst getMaster]
-        if {$new ne "NULL" && [$inst swapMaster $new]} {
-            lappend swapped [list $inst $old]
-        }
-    }
-    read_route_spef
-    set undone 0
-    foreach entry $swapped {
-        lassign $entry inst old
-        if {[instance_slack $inst max] < $eco_setup_margin} {
-            $inst swapMaster $old
-            incr undone
-        }
-    }
-    if {$undone > 0} {
-        read_route_spef
-    }
-    set kept [expr {[llength $swapped] - $undone}]
-    incr hold_swaps $kept
-    puts [format "eco: hold pass %d, %d cells one step slower, %d undone for setup, setup WNS %.1f ps (ss), hold WNS %.1f ps (ff)" \
-        $pass $kept $undone [worst ss max] [worst ff min]]
-    if {$kept == 0} {
-        break
-    }
-}
+# Setup first, one step faster; then hold, one step slower.
+set setup_swaps [swap_passes max ss $eco_setup_margin faster min $eco_hold_margin setup]
+set hold_swaps [swap_passes min ff $eco_hold_margin slower max $eco_setup_margin hold]
 puts [format "eco: after, %d setup and %d hold swaps, setup WNS %.1f ps (ss), hold WNS %.1f ps (ff)" \
     $setup_swaps $hold_swaps [worst ss max] [worst ff min]]
 
