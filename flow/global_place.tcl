@@ -113,7 +113,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out\[$chain\]_buffer]
+    # The name holds no brackets: escaped in the SPEF, such a name matched no instance,
+    # and the nets on both sides of the eight buffers went unannotated (run 008).
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
     [$buffer findITerm A] connect $shift_net
     [$buffer findITerm Y] connect $tail_net
     set tail_box [[lindex $members end 0] getBBox]

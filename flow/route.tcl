@@ -17,6 +17,10 @@ set_dont_use $place_dont_use
 global_route -congestion_iterations 50 -congestion_report_file $out_dir/route_congestion.rpt -verbose
 
 # Repair on global-route parasitics
+# Margins the size of the gap between this estimate and the routed wires' extraction
+# (60 ps for setup, 25 ps for hold, 10% for slew) made the routed result worse, setup
+# -99.8 ps and hold -33.7 ps (run 008), so the repair keeps the tree stage's margins
+# and the ECO on the routed database takes the rest.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin

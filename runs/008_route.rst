@@ -64,4 +64,55 @@ Repair on the global-route parasitics::
    route: 210 tree nets on the double-spacing rule
 
 The rule covers the 210 nets of the tree that drive only buffers and gates, not the padding chains (``clkpad_*``)
-at the heads. The detailed router's marker count after its first passes: 22,150 and 2,827.
+at the heads. That run on 8 threads was stopped by mistake in its third detailed pass, and the stage ran again
+from the tree on 14 detailed-route threads (ROUTE_THREADS=14, commit 262ea8e), with the same 22,150 markers after
+the first pass. Detailed route took 20 min 2 s::
+
+   [INFO DRT-0199]   Number of violations = 22150.
+   [INFO DRT-0199]   Number of violations = 2827.
+   [INFO DRT-0199]   Number of violations = 2027.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 465972 um.
+   Total number of vias = 701930.
+   route: 0 DRC markers after detailed route
+
+With the parasitics that OpenROAD extracts from the routed wires, timing fell behind the global-route estimate::
+
+   route: setup WNS -56.5 ps TNS -934.7 ps (ss), hold WNS -13.4 ps TNS -66.0 ps (ff), hold WNS -5.1 ps (ss)
+   route: 63377 cells without taps and fill
+
+The 30 setup misses are all on ``core_clk`` in the lanes' issue and carry-save registers
+(``issue_decay_period``, ``issue_window_max``, ``issue_ack_offset``, ``csa_*``), the worst in lane 1.
+
+The sign-off command's timing and electrical checks on this routed database (``--only timing``, a scratch
+configuration pointed at ``route.odb``) read the same slack::
+
+   fail setup/func/SS: -0.05647 ns (at least 0) ... 106 of 18468 endpoints miss
+   fail hold/func/FF: -0.013392 ns (at least 0), g_lane[2].u_lane.pending_profile[2]_reg/QN to
+        g_lane[2].u_lane.pending_valid_reg/SI; 11 of 18464 endpoints miss
+   fail slew/func/SS: 14 pins over; worst place11465/A 0.3371 ns (at most 0.32)
+   fail SS: 16 of 63676 loaded nets have no or partial parasitics (unrouted or open?)
+
+Diagnosis:
+
+- The 16 unannotated nets are the inputs and outputs of the eight scan-out buffers, which the scan stage named
+  ``scan_out[N]_buffer``. Escaped in the SPEF, the name matched no instance (STA-1648 in OpenROAD too). The
+  buffers are now ``scan_out_buffer_N`` (flow/global_place.tcl); placement gives the same figures as before.
+- The worst setup path runs from lane 1's ``pending_profile[2]`` through a chain of six placement buffers over
+  about 100 um, each 30 to 80 ps, into ``issue_decay_period``. The global-route estimate read such wires
+  about 56 ps short of the extraction.
+- The worst hold path is a scan hop, QN to SI through one hold buffer. Its capture flop hangs on a leaf net whose
+  routed wire to that pin has 51 ps of delay and a 153.5 ps slew at FF, against 9 ps at the launch flop: skew,
+  not a short data path.
+- OpenROAD's resizer cannot repair the routed database: after ``global_route -start_incremental`` it stops on
+  RSZ-0074 (``found route to 1 pins, expected 3`` on net ``_036765_``), with the guides of a fresh global route
+  too, and without global routes it crashes (signal 11 in ``GlobalRouter::getPinGridPositions`` from its
+  buffer-removal estimate). Skipping buffer removal or marking the net and its cells dont-touch did not help.
+
+Fixes: the ECO (flow/eco.tcl) swaps threshold voltages only, which moves no wire, and reads the unchanged
+wires' SPEF again after each pass. On this database it took setup from -56.5 to +5.5 ps at SS with 582 cells one
+step faster, and left hold at -13.4 ps: the hold pass, which may also slow scan flops, found nothing that
+changes the skewed hop. The route stage's repair now keeps margins of the size of the gap: 60 ps for setup,
+25 ps for hold and 10% for slew (flow/route.tcl).
