@@ -114,5 +114,24 @@ Diagnosis:
 Fixes: the ECO (flow/eco.tcl) swaps threshold voltages only, which moves no wire, and reads the unchanged
 wires' SPEF again after each pass. On this database it took setup from -56.5 to +5.5 ps at SS with 582 cells one
 step faster, and left hold at -13.4 ps: the hold pass, which may also slow scan flops, found nothing that
-changes the skewed hop. The route stage's repair now keeps margins of the size of the gap: 60 ps for setup,
-25 ps for hold and 10% for slew (flow/route.tcl).
+changes the skewed hop.
+
+Fourth attempt: repair margins of the gap's size
+------------------------------------------------
+
+The working tree of commit 03651d1 with the route stage's repair at margins of the gap's size, 60 ps for setup,
+25 ps for hold and 10% for slew. The repair on global-route parasitics ended at +13.2 ps of setup, short of its
+margin (RSZ-0062), and found 10,012 endpoints under the hold margin::
+
+   route: after global route and repair, setup WNS 13.5 ps (ss), hold WNS 17.7 ps (ff)
+
+The database then held 10,701 hold buffers, against about 2,500 before, and 71,586 cells. Detailed route ended
+clean after seven passes (23,837, 3,256, 2,451, 74, 12, 12 and 0 markers), but the routed timing was worse on
+both sides::
+
+   route: setup WNS -99.8 ps TNS -1649.5 ps (ss), hold WNS -33.7 ps TNS -6444.6 ps (ff), hold WNS 4.6 ps (ss)
+   route: 71586 cells without taps and fill
+
+The extra buffers crowd the lanes, and a wider hold miss after routing points at the clock wires, as the skewed
+hop of the third attempt did, not at short data paths. The margins were dropped again (commit 0fad583): the
+repair keeps the tree stage's margins and the ECO takes the rest.

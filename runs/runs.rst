@@ -103,3 +103,51 @@ placed cells without taps and fill. Each row names its record.
      - 63,148
      - 
      - 007_clock_padding
+   * - 008a
+     - 3981afe
+     - 3
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - cleared after 176 extra iterations; stopped at 39 in the repeat
+     - not run
+     - 63,148
+     - 
+     - 008_route
+   * - 008b
+     - 262ea8e
+     - 3
+     - detailed route
+     - -56.5 (0.0 on global-route parasitics)
+     - -934.7
+     - -13.4
+     - 0
+     - 0
+     - 63,377
+     - 
+     - 008_route
+   * - 008c
+     - 03651d1 and repair margins
+     - 3
+     - detailed route
+     - -99.8 (+13.5 on global-route parasitics)
+     - -1,649.5
+     - -33.7
+     - 0
+     - 0
+     - 71,586
+     - 
+     - 008_route
+   * - 008d
+     - 0fad583
+     - 3
+     - detailed route, ECO, fill, GDS
+     - +5.5 (-56.5 before the ECO)
+     - 0.0
+     - -13.4
+     - 0
+     - 0
+     - 63,377
+     - 
+     - 008_route
