@@ -19,7 +19,10 @@ Clocks
 
 ``clk`` is the only clock input. It must be balanced at the top level to the same insertion figures that the block
 uses for its own port budgets (350 ps to the block's registers), since every port delay counts from the mean clock
-arrival at the block's port registers. The register port runs on the block's own ``axi_clk``, which rises with
+arrival at the block's port registers. On the routed layout of run 008d the block's own tree reaches its
+``core_clk`` registers and SRAM clock pins at a mean of 276.5 ps at SS (257.3 to 314.1 ps) and 183.2 ps at FF
+(164.9 to 229.9 ps), and its ``axi_clk`` registers at a mean of 280.4 ps at SS and 184.6 ps at FF, as
+``make clock-report`` measures them with the extracted parasitics. The register port runs on the block's own ``axi_clk``, which rises with
 ``clk`` at the end of every cycle in which ``axi_phase`` is high. A register master on ``clk`` must change its
 outputs and sample the slave's outputs only at those edges.
 

@@ -135,3 +135,36 @@ both sides::
 The extra buffers crowd the lanes, and a wider hold miss after routing points at the clock wires, as the skewed
 hop of the third attempt did, not at short data paths. The margins were dropped again (commit 0fad583): the
 repair keeps the tree stage's margins and the ECO takes the rest.
+
+Fifth attempt: the tree stage's margins and the ECO (run 008d)
+--------------------------------------------------------------
+
+Commit 0fad583, with the scan-out buffers renamed. Global route, its repair and detailed route gave the same
+figures as the third attempt (22,150 markers after the first pass, 0 at the end, 63,377 cells), and the stages
+after it::
+
+   route: setup WNS -56.5 ps TNS -934.7 ps (ss), hold WNS -13.4 ps TNS -66.0 ps (ff), hold WNS -5.1 ps (ss)
+   recover: pass 0 SLVT 8.7% RVT 65.5% LVT 25.8%, setup WNS -56.5 ps (ss), hold WNS -13.4 ps (ff)
+   eco: setup pass 1, 582 cells one step faster, 0 undone, setup WNS 5.5 ps (ss), hold WNS -13.4 ps (ff)
+   eco: after, 582 setup and 20 hold swaps, setup WNS 5.5 ps (ss), hold WNS -13.4 ps (ff)
+   final: setup WNS 5.5 ps TNS 0.0 ps (ss), hold WNS -13.4 ps TNS -55.9 ps (ff), hold WNS 2.1 ps (ss)
+   stream: build/flow/final.gds written with 199 cells, 0 errors
+
+The threshold-voltage shares already met their targets, so the recovery stage swapped nothing. The full sign-off
+run on this layout (excerpts in ``runs/008_signoff.txt``) passed 24 checks, among them parasitics, routing, lvs,
+drc, ir (VDD 1.75%, VSS 0.91%), power (44.5 mW), gatesim, equiv and rtl, and read setup +5.5 ps at SS. It
+failed on:
+
+- hold: -13.4 ps at FF on 8 endpoints in function mode and 54 in shift mode, and -6.5 ps at TT in shift mode on
+  the input ``s_axi_wdata[24]``;
+- clock pin slew: 148.0 ps at TT on 10 of 8,911 pins, all on ``clknet_leaf_0_clk_regs``, against 60 ps;
+- data slew: 6 pins up to 0.3371 ns at SS against 0.32 ns.
+
+The worst hold path and the clock slew share one cause. ``clknet_leaf_0_clk_regs`` is driven from
+(69.3, 74.8) um and reaches ``g_lane[2].u_lane.pending_valid_reg`` at (119.5, 74.3) um over 108 um of wire, 62 um
+on M2 and 44 um on M3. The leaf has 33 sinks, some 50 um from their buffer, so the far ones get a late, slow
+edge that the placement estimate of the tree stage did not show. The tree stage moves 49 flops from branch nets
+to leaves without a bound on the distance; that move, or the builder's own clustering, is the next thing to
+read, and the fix needs the tree and route stages again. The project's own scripts on this layout all pass:
+utilization 61.0%, ``core_clk`` insertion 314.1 ps and skew 56.8 ps at SS, Vt shares SLVT 8.8% and RVT 64.7%,
+the eight scan chains shift, the broken chain is refused, and the four-state check passes.

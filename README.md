@@ -5,51 +5,70 @@ and a delay law for each of 768 flows, takes ACK, CNP and RTT-sample events on a
 sends rate and window updates to the transmit scheduler. It is one flat ASAP7 macro at 800 MHz with three update
 lanes, six SRAM macros and an AXI4-Lite register port on a divided 400 MHz clock.
 
-![Placement of the three lanes, state and timer macros in brown](doc/images/placement.png)
+![Routed layout before fill, run 008d: state and timer macros brown, flops green, logic blue-grey, clock gates red](doc/images/routed.png)
 
-**Status: not signed off.** The RTL, the bench and the flow through placement and the clock tree are done.
-The tree misses its insertion and skew targets, detailed routing, GDS and the full sign-off run are still open,
-and every known miss is listed in `signoff/pending` and under "Open items" below.
+**Status: not signed off.** The RTL, the bench and the whole flow to GDS are done and the full `signoff run` has
+run on the routed layout (run 008d). Its verdict on that layout: every check passes but three, which are open in
+`signoff/pending`: hold at FF misses by 13.4 ps on 8 endpoints in function mode (54 in shift mode), 10 clock
+pins of one leaf net have 148 ps of slew at TT against 60 ps, and 6 data pins are up to 5% over the slew limit at
+SS. The project's own scripts all pass on the same layout. See "Open items".
 
 ## Targets and results
 
+Figures from the full sign-off run are from run 008d (layout of commit 0fad583; excerpts in
+`runs/008_signoff.txt`); "own script" figures come from the make targets named, on the same layout.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Spread throughput | at least 1,000 events per 1,000 cycles | 1,000 | bench `workload`, commit 0df3800 |
-| Single-flow throughput | at least 500 events per 1,000 cycles | 500 | bench `workload`, commit 0df3800 |
-| Latency, accept to present | at most 10 cycles | 8 | bench `workload`, commit 0df3800 |
+| Spread throughput | at least 1,000 events per 1,000 cycles | 1,000 | sign-off bench, run 008d |
+| Single-flow throughput | at least 500 events per 1,000 cycles | 500 | sign-off bench, run 008d |
+| Latency, accept to present | at most 10 cycles | 8 | sign-off bench, run 008d |
 | Timer lateness | 9,248 cycles (specification, "Timers") | within bound in every run | bench `timers_spread`, `timers_lane` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit 0df3800 |
-| Line and branch coverage | 90% each | 507 of 507 lines, 259 of 259 branches | `signoff --only coverage`, commit 0df3800 |
-| Setup at SS, 5% OCV, 40 ps uncertainty | 0 ps (-62 ps at placement) | -7.2 ps at placement, ideal clocks | runs table, run 003 |
-| Setup and hold after the clock tree | 0 ps | setup 0.0 ps at SS and hold +10.0 ps at FF with placement estimates; setup -261.8 ps with global-route parasitics (missed) | runs table, run 005 |
-| Utilization at floorplan | 54% | 54.1% | `make place`, run 003 |
-| Outline | 2:1 | 231.93 x 115.96 um die, 223.24 x 111.51 um core | run 003 |
-| Placed cells | about 50,000 | 58,774 at placement, 64,421 after the tree | runs 003 and 005 |
-| Clock insertion, skew | 350 ps core, 420 ps divided, 80 ps | core 386.3 ps and 98.0 ps at SS (missed), divided 381.4 ps | `scripts/clock_report.tcl`, run 005 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 6.2%, RVT 67.5% after the tree, not yet on a final layout | `scripts/vt_report.tcl`, run 005 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | sign-off `mutants`, run 008d |
+| Line and branch coverage | 90% each | 100%, 100% | sign-off `coverage`, run 008d |
+| Setup at SS, 5% OCV, 40 ps uncertainty | 0 ps | +5.5 ps (-56.5 ps before the ECO) | sign-off `slack`, run 008d |
+| Hold at FF and TT | 0 ps | -13.4 ps at FF, -6.5 ps at TT in shift mode (missed) | sign-off `slack`, run 008d |
+| Clock insertion, skew | 350 ps core, 420 ps divided, 80 ps | core 314.1 ps and 56.8 ps at SS, 229.9 ps and 65.0 ps at FF; divided 282.5 ps and 4.9 ps at SS | `make clock-report`, run 008d |
+| Clock pin slew (sign-off bar) | 60 ps at TT | 148.0 ps on 10 of 8,911 pins (missed) | sign-off `clocks`, run 008d |
+| Data slew | Liberty's 0.32 ns at SS | 0.3371 ns on 6 pins (missed) | sign-off `electrical`, run 008d |
+| Static IR drop | 3% per rail | VDD 1.75%, VSS 0.91% | sign-off `ir`, run 008d |
+| Power, workload at TT | (reported) | 44.5 mW, of which the SRAMs 33.4 mW (typical views only, an estimate) | sign-off `power`, run 008d |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 8.8%, RVT 64.7%, LVT 26.4% | `make vt-report`, run 008d |
+| Utilization | 54% at floorplan | 54.1% at floorplan, 61.0% placed at the end | `make check-floorplan-final`, run 008d |
+| Outline, die area goal | 2:1, at most 26,900 um2 | 231.93 x 115.96 um die, 26,895 um2 | sign-off `goals`, run 008d |
+| Placed cells | about 50,000 | 63,371 (sign-off count; 55,936 synthesized) | run 008d |
+| Routing | no overflow, no DRC | 0 overflow, 0 router markers; sign-off `routing`, `lvs` and `drc` pass | run 008d |
+| Scan | eight chains, each shifts | 8 chains of 1,113 or 1,114 flops, all shift | `make scan-shift`, run 008d |
 
 The throughput figures are measured with time stopped, as the specification allows, and the bench also measures
-the spread load with time running (1,000) and with random flows (881, informational).
+the spread load with time running (1,000) and with random flows (881, informational). Timing and power paths
+that touch the SRAMs rest on their typical views only, which the sign-off run names as estimates. The kit's DRC
+deck ran on 58 of the die's 288 windows, as the sign-off command samples them.
 
 ## RTL freeze
 
 The RTL is frozen at commit 9cdda04. The synthesized standard-cell area at freeze is 7,141 um2, and with the six
 macros (6,320 um2) at 54% utilization it gives a core of 223.24 x 111.51 um and a die of 231.93 x 115.96 um, 2:1.
 That die area stands as a goal in the sign-off configuration. A later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. No file under `rtl/` changed after the freeze.
 
 ## Open items
 
-- The second clock tree (run 005) meets setup and hold with placement estimates, but core_clk's insertion is
-  386.3 ps and its skew 98.0 ps at SS, against 350 ps and 80 ps. The planned hand-built trunk is the next attempt.
-- With global-route parasitics the same database reads -261.8 ps of setup at SS over 758 endpoints, and the
-  repair after global route had not converged.
-- Detailed routing, fill, GDS and the hand-off views have not completed. The route, finish and view stages are
-  written and their make targets resolve.
-- The full `signoff run` has not been run, so gatesim, equivalence, structure, crossings, layout, decks and timing
-  with extracted parasitics are unjudged.
+- Hold (run 008d): 8 endpoints miss at FF in function mode, worst -13.4 ps, and 54 in shift mode. The worst is
+  the scan hop from `g_lane[2].u_lane.pending_profile[2]_reg` to `pending_valid_reg`: its capture flop sits
+  50 um from its leaf buffer `clkbuf_leaf_0_clk_regs` on a 108 um wire on M2 and M3, 51 ps late with 153 ps of
+  slew at FF. The same ten far sinks make the clock pin slew miss. The likely cause is the tree stage's move of
+  49 flops from branch nets to leaves, which does not bound the distance to the leaf; the fix is in the tree
+  stage and needs a new route.
+- Hold at TT in shift mode: `s_axi_wdata[24]` to its register misses by 6.5 ps (9 endpoints), an input hold with
+  the specification's 0 ps minimum input delay.
+- Six load pins of placement buffers are up to 5% over the slew limit at SS. The ECO swaps threshold voltages
+  only and does not resize them.
+- OpenROAD's resizer cannot repair the routed database (RSZ-0074, or a crash without global routes; run 008),
+  so the ECO stage adds no cell: it swaps threshold voltages, which moves no wire, and can fix setup but not a
+  hold miss that needs delay.
+- Repair margins of the gap between global-route estimates and extraction made the routed result worse
+  (run 008c), so the gap (about 56 ps of setup) is left to the ECO.
 - One mutant survives: bit 2 of the dispatcher's per-lane count stuck at 0 only moves the slot in which a pending
   timer event issues, which the specification leaves free. Catching it would need a cycle-exact model of the
   dispatcher.
@@ -81,4 +100,5 @@ SIGNOFF PASS counts as signed off. `build/` may be a link to a cache folder.
 make test        # the CI suite: bench, four-state check, sign-off function checks, flow to global placement, early sign-off
 make place       # synthesis, floorplan, power grid, scan, placement
 make signoff     # every stage to GDS, the full sign-off run and the project's own scripts
+make route ROUTE_THREADS=14   # detailed route on 14 threads (default 8); run 008 used 14
 ```
