@@ -162,8 +162,10 @@ failed on:
 
 The worst hold path and the clock slew share one cause. ``clknet_leaf_0_clk_regs`` is driven from
 (69.3, 74.8) um and reaches ``g_lane[2].u_lane.pending_valid_reg`` at (119.5, 74.3) um over 108 um of wire, 62 um
-on M2 and 44 um on M3. The leaf has 33 sinks, some 50 um from their buffer, so the far ones get a late, slow
-edge that the placement estimate of the tree stage did not show. The tree stage moves 49 flops from branch nets
+on M2 and 44 um on M3. Of the leaf's 33 sinks, seven flops lie 37 to 52 um from its buffer (lane 1's
+``pending_profile[0..2]``, lane 2's ``u_scan.pending_wait[1..3]`` and ``pending_valid``; read from the final
+database), so they get a late, slow edge that the placement estimate of the tree stage did not show. The nearest
+leaf buffer to ``pending_valid_reg`` is 4.6 um away, but it drives a gated leaf (``issue_clk``). The tree stage moves 49 flops from branch nets
 to leaves without a bound on the distance; that move, or the builder's own clustering, is the next thing to
 read, and the fix needs the tree and route stages again. The project's own scripts on this layout all pass:
 utilization 61.0%, ``core_clk`` insertion 314.1 ps and skew 56.8 ps at SS, Vt shares SLVT 8.8% and RVT 64.7%,
