@@ -8,11 +8,11 @@ lanes, six SRAM macros and an AXI4-Lite register port on a divided 400 MHz clock
 ![Routed layout before fill, run 008d: state and timer macros brown, flops green, logic blue-grey, clock gates red](doc/images/routed.png)
 
 **Status: not signed off.** The RTL, the bench and the whole flow to GDS are done and the full `signoff run` has
-run on the routed layout (run 008d). 24 checks passed; it failed on three misses of the layout, now open rows in
-`signoff/pending`, and on one pending row that no longer matched a failure, since removed (the run has not been
-repeated with the new rows). The misses: hold at FF misses by 13.4 ps on 8 endpoints in function mode (54 in shift mode), 10 clock
-pins of one leaf net have 148 ps of slew at TT against 60 ps, and 6 data pins are up to 5% over the slew limit at
-SS. The project's own scripts all pass on the same layout. See "Open items".
+run on the routed layout (run 008d). Its verdict with the pending rows of commit 2f882c9 is SIGNOFF OPEN: 26 checks
+pass, among them goals and record, and three are open in `signoff/pending`. The misses: hold at FF misses by 13.4
+ps on 8 endpoints in function mode (54 in shift mode), 10 clock pins of one leaf net have 148 ps of slew at TT
+against 60 ps, and 6 data pins are up to 5% over the slew limit at SS. The project's own scripts all pass on the
+same layout. See "Open items".
 
 ## Targets and results
 
