@@ -358,6 +358,13 @@ synthesis gave 6,967 um2 of standard cells, which scan flip-flops and repair gro
 is about 26,500 um2, a 2:1 core of about 230 x 115 um. Until RTL freeze the flow sizes the core from the
 synthesized area, and at freeze the outline is fixed from the measured area.
 
+The frozen netlist has 7,141.2 um2 of standard cells, so the core holds (7,141.2 + 6,320.2) / 0.54 = 24,929 um2,
+2:1. Snapped to 413 rows of 0.27 um and 4,134 sites of 0.054 um, that is a core of 223.236 x 111.510 um. The side
+margins are 4.32 um and the top and bottom ones 2.16 um, and the die ends where ``initialize_floorplan`` put it at
+freeze: die (0, 0) to (231.926, 115.963) um, 26,895 um2, core (4.32, 2.16) to (227.556, 113.67) um. The floorplan
+script sets exactly these coordinates, so a later netlist change moves neither, and the floorplan check fails when
+the script or the database differs from them by more than 0.5 nm.
+
 Floorplan
 ^^^^^^^^^
 

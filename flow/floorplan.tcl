@@ -6,12 +6,14 @@ read_verilog $out_dir/synth.v
 link_design $design_top
 
 # Outline
-# The core is sized from the synthesized area, macros included, at the planned
-# utilization and a 2:1 aspect ratio. The side margins are twice the top and bottom
-# ones, so the die keeps the core's 2:1 as well.
-set side_margin [expr {2 * $core_margin}]
-initialize_floorplan -utilization $core_utilization -aspect_ratio $core_aspect \
-    -core_space [list $core_margin $core_margin $side_margin $side_margin] -site asap7sc7p5t
+# The outline was fixed at RTL freeze (specification, floorplan section "Outline"):
+# the frozen netlist's 7,141 um2 of cells and the six macros' 6,320 um2 at 54%
+# utilization and 2:1, as initialize_floorplan -utilization derived it then, with
+# side margins twice the top and bottom ones. It is written out here so that a
+# changed netlist no longer moves it; the floorplan check holds the script to it.
+set die_box {0 0 231.926 115.963}
+set core_box {4.32 2.16 227.556 113.67}
+initialize_floorplan -die_area $die_box -core_area $core_box -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]

@@ -30,12 +30,41 @@ proc microns {value} {
 set tolerance 0.01
 
 # Outline
+# The die and core are fixed at RTL freeze (specification, floorplan section
+# "Outline"): the floorplan script must set exactly these, and the database must hold
+# them, in um.
+set frozen_die {0 0 231.926 115.963}
+set frozen_core {4.32 2.16 227.556 113.67}
+set handle [open flow/floorplan.tcl]
+set floorplan_script [read $handle]
+close $handle
+set script_die ""
+set script_core ""
+regexp -line {^set die_box \{([^\}]*)\}} $floorplan_script -> script_die
+regexp -line {^set core_box \{([^\}]*)\}} $floorplan_script -> script_core
 set die [$block getDieArea]
 set core [$block getCoreArea]
+proc box_microns {rect} {
+    return [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+}
+proc same_box {a b} {
+    if {[llength $a] != 4 || [llength $b] != 4} {
+        return 0
+    }
+    foreach x $a y $b {
+        if {![string is double -strict $x] || abs($x - $y) > 0.0005} {
+            return 0
+        }
+    }
+    return 1
+}
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
 set core_ratio [expr {double([$core dx]) / [$core dy]}]
-result outline [expr {abs($die_ratio - 2.0) < 0.005 && abs($core_ratio - 2.0) < 0.005}] \
-    [format "die %.3f x %.3f um (%.4f), core %.4f" [microns [$die dx]] [microns [$die dy]] $die_ratio $core_ratio]
+result outline [expr {[same_box $script_die $frozen_die] && [same_box $script_core $frozen_core]
+        && [same_box [box_microns $die] $frozen_die] && [same_box [box_microns $core] $frozen_core]
+        && abs($die_ratio - 2.0) < 0.005 && abs($core_ratio - 2.0) < 0.005}] \
+    [format "die {%s} core {%s} um (script: die {%s} core {%s}), die %.4f:1, core %.4f:1" \
+        [box_microns $die] [box_microns $core] $script_die $script_core $die_ratio $core_ratio]
 
 # Utilization
 set cell_area 0.0

@@ -97,3 +97,10 @@ min = 500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 2:1 at 54% starting utilization of the frozen netlist
+# (7,141 um2 of cells and six macros), a die of 231.93 x 115.96 um.
+[[goal]]
+figure = "die_area_um2"
+min = 26850
+max = 26900

@@ -50,7 +50,3 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "upd_data[59]", "upd_data[58]"]
 reason = "AXI responses are only OKAY or SLVERR, and update word bits 59:58 are zero by format"
 
-# Outline at RTL freeze: 231.93 x 115.96 um die, 2:1, from 54% utilization of the frozen netlist.
-[[goal]]
-figure = "die_area_um2"
-max = 26900

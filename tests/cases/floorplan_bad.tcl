@@ -1,4 +1,6 @@
-# Bad floorplan for check_floorplan: one macro turned, one pin moved, one scan enable cut
+# Bad floorplan for check_floorplan: one macro turned, one pin moved, one scan enable cut,
+# the die grown by one site
+# expect: outline
 # expect: macro_orientation
 # expect: pin_side
 # expect: scan_enable
@@ -30,3 +32,6 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
