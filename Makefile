@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
 
 .PHONY: all synth floorplan pdn scan global_place place cts route recover eco finish views clock-report \
-        clock-report-cts vt-report scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-final \
+        clock-report-cts correlate-rc vt-report scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-final \
         check-constraints check-constraints-bad image clean-flow bench xcheck signoff-function signoff-early signoff test FORCE
 
 all: views
@@ -77,11 +77,15 @@ $(BUILD)/place.odb: $(BUILD)/global_place.odb FORCE
 
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/place.odb FORCE
-	$(call stage,cts,$< flow/cts.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$< flow/cts.tcl flow/cts_slew.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),\
+		{ $(OPENROAD) flow/cts.tcl && FLOW_CORNER=tt $(OPENROAD) flow/cts_slew.tcl && \
+		  FLOW_CORNER=ss $(OPENROAD) flow/cts_slew.tcl && cp $(BUILD)/cts_built.odb $@; })
 
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/cts.odb FORCE
-	$(call stage,route,$< flow/route.tcl flow/routing.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/route.tcl)
+	$(call stage,route,$< flow/route_global.tcl flow/route_shift.tcl flow/route.tcl flow/routing.tcl flow/report.tcl \
+		constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),\
+		{ $(OPENROAD) flow/route_global.tcl && FLOW_CORNERS="tt ff" $(OPENROAD) flow/route_shift.tcl && $(OPENROAD) flow/route.tcl; })
 
 recover: $(BUILD)/recover.odb
 $(BUILD)/recover.odb: $(BUILD)/route.odb FORCE
@@ -128,6 +132,14 @@ clock-report-cts: $(BUILD)/cts.odb
 
 clock-report: $(BUILD)/final.odb
 	$(call clock_report,$<,$(BUILD)/final.spef,final)
+
+# Estimate against extraction
+# The per-layer fit is written into the build folder: it is a measurement, and the
+# flow does not read it (run 009).
+correlate-rc: $(BUILD)/route.odb
+	@CORRELATE_OUT=$(BUILD)/correlate_rc FLOW_DB=$(BUILD)/route_shift.odb FLOW_SPEF=$(BUILD)/route.spef \
+		LAYER_RC_FILE=$(BUILD)/correlate_rc/layer_rc.tcl FLOW_CORNER=ss $(OPENROAD) scripts/correlate_rc.tcl \
+		> $(BUILD)/correlate_rc.log 2>&1; status=$$?; grep "^rc:" $(BUILD)/correlate_rc.log; test $$status -eq 0
 
 # Threshold voltage shares
 vt-report: $(BUILD)/final.odb

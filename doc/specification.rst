@@ -389,14 +389,26 @@ north edge above the state macros, about 30 um tall. The macros keep a 2 um halo
 um. Macros stay unrotated, because their metal-4 pins need horizontal access. Signals may cross the macros on M5
 to M7.
 
+The placed layout leaves the south-west corner below the dispatcher and the south-east corner beyond lane 2's
+timer macro nearly empty. The pin placer puts the 66 event pins at y = 58 to 64 um on the west edge and the 66
+update pins at y = 52 to 58 um on the east edge, and the dispatcher (y = 19 to 90 um) and the merge with its
+output registers (y = 33 to 56 um) gather around them (run 008d). Nothing else connects to the two corners, and
+with 39% of the core free at the end they hold only fill and a few hold buffers. Moving the merge down into the
+south-east corner would lengthen its paths from the lanes' result registers and the update pins for no timing
+need, so the corners are left to the placer.
+
 Clock tree
 ^^^^^^^^^^
 
 The clock enters at the north centre. A trunk runs to the core centre, and a balanced tree built on M5 and M6 with
 double-spaced wires reaches the lane columns, the dispatcher, the merge and the register band. The plan asked for
 double width as well, but the kit's width tables allow no wire between the minimum and five times it on M5 and M6,
-so the tree keeps the minimum width (run 008). The macros' clock pins hang on the register tree, not on a separate
-macro tree. The divider's gate sits near the root,
+so the tree keeps the minimum width (run 008). The leaves hold at most 16 flops within 30 um, because leaves of 20
+flops in 40 um routed 90 to 100 um of wire on M2 to M4 and reached 55 to 61 ps of clock pin slew at TT against the
+sign-off's 60 ps (run 008d). A flop that the tree builder leaves on a branch net joins the nearest ungated leaf
+only within 16 um of its buffer. Flops further out get a leaf buffer of their own at their centre, since seven of
+them, 37 to 52 um from their leaf, had 148 ps of slew (run 008d). The macros' clock pins hang on the register tree,
+not on a separate macro tree. The divider's gate sits near the root,
 so ``axi_clk``'s insertion delay stays within about 50 ps of ``core_clk``'s. The targets are 350 ps of insertion
 on ``core_clk``, 420 ps on ``axi_clk`` and 80 ps of skew.
 

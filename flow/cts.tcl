@@ -150,36 +150,179 @@ proc nearest_leaf {leaves x y} {
     return $best
 }
 
+# Sinks grouped by distance, each {iterm x y}: every group lies within the reach of its
+# first sink.
+proc sink_groups {sinks reach} {
+    set groups {}
+    set reach [ord::microns_to_dbu $reach]
+    while {[llength $sinks]} {
+        lassign [lindex $sinks 0] first first_x first_y
+        set group {}
+        set rest {}
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend groups $group
+        set sinks $rest
+    }
+    return $groups
+}
+
+# Centre of a group, and a leaf buffer of the given master there, fed from a tree net
+proc group_centre {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc group_leaf {feed master group name} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[group_centre $group]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf_net
+    foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $leaf_net
+    }
+}
+
 # Flops on branch nets
 # A flop that the tree builder left on a net that also feeds buffers is clocked a
-# level early, so it moves to the nearest leaf.
-set leaves [leaf_nets $root_net]
+# level early, so it moves to the nearest leaf of its own tree, the ungated one or a
+# clock gate's. Where that leaf is further than the reach below, the flop would hang
+# on a long leaf wire (148 ps of clock slew at TT for seven flops 37 to 52 um from
+# their leaf in run 008d, and 72.8 ps before routing for one flop 40 um out on a branch
+# of lane 1's issue gate in run 010), so the far flops of each branch net are grouped
+# by distance and each group gets a leaf buffer of its own at its centre. The padding
+# below balances those of the ungated tree.
+set leaf_reach 16.0
+set group_reach 20.0
+set tree_roots [list $root_net]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_roots [[$inst findITerm GCLK] getNet]
+    }
+}
 set moved 0
-foreach net [clock_tree_nets $root_net {^(BUF|INV)}] {
+set local_leaves 0
+set master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+foreach tree_root $tree_roots {
+    set leaves [leaf_nets $tree_root]
+    foreach net [clock_tree_nets $tree_root {^(BUF|INV)}] {
+        set buffers 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$buffers == 0 || [$net getBTermCount] > 0} {
+            continue
+        }
+        set far {}
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            set leaf [nearest_leaf $leaves $x $y]
+            if {$leaf ne ""} {
+                lassign [[lindex $leaf 1] getLocation] leaf_x leaf_y
+            }
+            if {$leaf eq "" || abs($leaf_x - $x) + abs($leaf_y - $y) > [ord::microns_to_dbu $leaf_reach]} {
+                lappend far [list $iterm $x $y]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [lindex $leaf 0]
+            incr moved
+        }
+        foreach group [sink_groups $far $group_reach] {
+            group_leaf $net $master $group clkleaf_local_[incr local_leaves]
+            puts "cts: clkleaf_local_$local_leaves drives [llength $group] flops from [$net getName]"
+        }
+    }
+}
+set leaves [leaf_nets $root_net]
+puts "cts: $moved flops moved from branch nets to leaves"
+puts "cts: $local_leaves local leaf buffers for flops beyond $leaf_reach um of a leaf"
+
+# Long leaves split
+# The tree builder's leaves below the clock gates keep no diameter, and some leaf
+# buffers stood over 20 um from every one of their sinks (run 010). A leaf buffer
+# more than 5 um off its sinks' centre moves there. Sinks still
+# further than the reach are grouped, and each group takes a copy of the leaf buffer
+# at its centre, fed from the same net, so that it is clocked with its sibling
+# leaves; when no sink is near, the first group keeps the buffer. The reach is that of
+# the leaves of run 008d that stayed under 46 ps at TT after routing.
+set split_reach 30.0
+set centre_offset 5.0
+set split_leaves 0
+set moved_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0} {
+        continue
+    }
+    set driver ""
     set buffers 0
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
             incr buffers
-        } else {
-            lappend sinks $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lassign [$inst getLocation] x y
+            lappend sinks [list $iterm $x $y]
         }
     }
-    if {$buffers == 0 || [$net getBTermCount] > 0} {
+    if {$driver eq "" || $buffers > 0 || ![llength $sinks] || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
         continue
     }
-    foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        set leaf [nearest_leaf $leaves $x $y]
-        $iterm disconnect
-        $iterm connect [lindex $leaf 0]
-        incr moved
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [group_centre $sinks] centre_x centre_y
+    if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) > [ord::microns_to_dbu $centre_offset]} {
+        $driver setLocation $centre_x $centre_y
+        set driver_x $centre_x
+        set driver_y $centre_y
+        incr moved_leaves
+    }
+    set far {}
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $split_reach]} {
+            lappend far $sink
+        }
+    }
+    set groups [sink_groups $far $split_reach]
+    if {[llength $far] == [llength $sinks]} {
+        $driver setLocation {*}[group_centre [lindex $groups 0]]
+        set groups [lrange $groups 1 end]
+    }
+    set feed [[$driver findITerm A] getNet]
+    foreach group $groups {
+        group_leaf $feed [$driver getMaster] $group clkleaf_split_[incr split_leaves]
+        puts "cts: clkleaf_split_$split_leaves drives [llength $group] of the [llength $sinks] sinks of [$net getName]"
     }
 }
-puts "cts: $moved flops moved from branch nets to leaves"
+puts "cts: $moved_leaves leaf buffers moved to their sinks' centre"
+puts "cts: $split_leaves leaf buffers split off leaves beyond $split_reach um"
 
 # Macro clock pins on the register tree
 # Each macro takes a buffer of its own at its clock pin, fed from the net above the
@@ -341,4 +484,4 @@ global_connect
 source flow/report.tcl
 stage_reports cts
 
-write_db $out_dir/cts.odb
+write_db $out_dir/cts_built.odb

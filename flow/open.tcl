@@ -21,11 +21,18 @@ foreach macro $macro_masters {
 
 # Corners
 # Kit cells come first, so the session takes their units (ps, fF). The macros have a
-# typical view only, which stands in at both corners. A session that writes views or
-# judges the tree loads one corner alone (FLOW_CORNER).
+# typical view only, which stands in at every corner. A session that writes views or
+# judges the tree loads one corner alone (FLOW_CORNER), and one that repairs or checks
+# the shift mode or clock slew names its own list (FLOW_CORNERS, from ss, tt and ff).
+set kit_corners {ss SS tt TT ff FF}
 set corner_names {ss SS ff FF}
-if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
-    set corner_names [list $::env(FLOW_CORNER) [dict get $corner_names $::env(FLOW_CORNER)]]
+foreach variable {FLOW_CORNER FLOW_CORNERS} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        set corner_names {}
+        foreach corner $::env($variable) {
+            dict set corner_names $corner [dict get $kit_corners $corner]
+        }
+    }
 }
 define_corners {*}[dict keys $corner_names]
 foreach {corner kit_corner} $corner_names {

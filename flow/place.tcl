@@ -11,8 +11,13 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set_dont_use $place_dont_use
 
 # Port buffers and electrical repair
+# Nets over 32 loads are split into buffer trees. On such nets the global-route
+# estimate read single wire delays far short of the extraction (34 ps against 85 ps on
+# a 71-load net of a lane's profile select, run 008d), while per-layer resistance and
+# capacitance already agreed with it in total.
 estimate_parasitics -placement
 buffer_ports
+set_max_fanout 32 [current_design]
 repair_design
 
 # Setup repair

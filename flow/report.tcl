@@ -27,3 +27,35 @@ proc stage_reports {stage} {
     puts "$stage: $cells cells without taps and fill"
     report_design_area
 }
+
+# Clock pin slew at one corner, worst pins first; stops the stage over a limit, if given
+proc clock_slew_report {stage corner {limit ""}} {
+    set slews {}
+    foreach pin [all_registers -clock_pins] {
+        lappend slews [list [get_property $pin slew_max] $pin]
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    if {$limit eq ""} {
+        lassign [lindex $slews 0] worst worst_pin
+        puts [format "%s: clock pin slew at %s, worst %.1f ps at %s of %d pins" \
+            $stage [string toupper $corner] $worst [get_full_name $worst_pin] [llength $slews]]
+        return
+    }
+    set over 0
+    foreach entry $slews {
+        lassign $entry slew pin
+        if {$slew <= $limit} {
+            break
+        }
+        if {[incr over] <= 10} {
+            puts [format "%s: %.1f ps at %s on %s" $stage $slew [get_full_name $pin] \
+                [get_full_name [get_nets -of_objects $pin]]]
+        }
+    }
+    lassign [lindex $slews 0] worst worst_pin
+    puts [format "%s: clock pin slew at %s, worst %.1f ps at %s, %d of %d pins over %.0f ps" \
+        $stage [string toupper $corner] $worst [get_full_name $worst_pin] $over [llength $slews] $limit]
+    if {$over > 0} {
+        error "$stage: $over clock pins over $limit ps at [string toupper $corner]"
+    }
+}

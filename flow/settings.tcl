@@ -29,8 +29,6 @@ set synth_load_ff 3.9
 
 # Floorplan
 set core_utilization 54
-set core_aspect 0.5
-set core_margin 2.16
 set lane_start_x 20.0
 set macro_channel 14.0
 set macro_halo 2.0
@@ -53,8 +51,10 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 # at SS (run 005), against 350 ps.
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+# Leaves of 20 flops in 40 um routed 90 to 100 um of M2 to M4 wire and reached 55 to
+# 61 ps of clock pin slew at TT (run 008d), against 60 ps: leaves are smaller now.
+set cts_cluster_size 16
+set cts_cluster_diameter 30
 set hold_margin 10
 set insertion_limit_core 350
 set insertion_limit_axi 420
