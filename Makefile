@@ -183,21 +183,67 @@ scan-shift-bad: $(BUILD)/final.odb $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv 
 	echo "scan-shift-bad: refused as expected"
 
 # Hand-off views
+# Each corner has sessions of its own: one for each mode's constraints, resolved on the
+# final layout, then one for the timing model, read from the resolved functional
+# constraints without their driving cells.
+.PHONY: check-views check-views-bad
 VIEWS := build/views
+VIEW_CORNERS := ss tt ff
 views: $(BUILD)/final.gds
-	@mkdir -p $(VIEWS)
-	@grep -v "set_driving_cell" constraints/func.sdc > $(VIEWS)/lalibela_cce_views.sdc
-	@for corner in ss ff; do \
-		FLOW_CORNER=$$corner FLOW_DB=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl \
-			> $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
-		grep "^views:" $(VIEWS)/views_$$corner.log; \
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+		for view in func shift model; do \
+			if [ $$view = model ]; then \
+				grep -v "^set_driving_cell" $(VIEWS)/lalibela_cce_func_$$corner.sdc > $(BUILD)/views_model_$$corner.sdc || exit 1; \
+			fi; \
+			log=$(BUILD)/views_$${view}_$$corner.log; \
+			FLOW_CORNER=$$corner FLOW_VIEW=$$view FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef \
+				FLOW_SDC=$(BUILD)/views_model_$$corner.sdc FLOW_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+				|| { tail -20 $$log; exit 1; }; \
+			grep "^views:" $$log; \
+		done; \
 	done
 	@cp $(BUILD)/final.gds $(VIEWS)/lalibela_cce.gds
 	@cp $(BUILD)/final.v $(VIEWS)/lalibela_cce.v
 	@cp $(BUILD)/final.spef $(VIEWS)/lalibela_cce.spef
-	@cp constraints/func.sdc $(VIEWS)/lalibela_cce_func.sdc
-	@cp constraints/shift.sdc $(VIEWS)/lalibela_cce_shift.sdc
 	@ls $(VIEWS)
+
+# Views check: the abstract in OpenROAD, then every mode and corner of the timing views
+# in a fresh OpenSTA session, timed against the flow's figures
+STA := sta -no_init -no_splash -exit
+define check_views
+	failed=""; log=$(2)_abstract.log; \
+	FLOW_CHECK=abstract FLOW_VIEWS=$(1) $(OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
+	status=$$?; grep "^check" $$log; \
+	if [ $$status -ne 0 ] || ! grep -q "^check: 0 failures" $$log; then failed="$$failed abstract"; fi; \
+	for corner in $(3); do for mode in $(4); do \
+		log=$(2)_$${mode}_$$corner.log; \
+		FLOW_CHECK=timing FLOW_VIEWS=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner $(STA) scripts/check_views.tcl > $$log 2>&1; \
+		status=$$?; grep "^check" $$log; \
+		if [ $$status -ne 0 ] || ! grep -q "^check: 0 failures" $$log; then failed="$$failed $${mode}_$$corner"; fi; \
+	done; done; \
+	test -z "$$failed" || { echo "check-views: failed at$$failed"; false; }
+endef
+
+check-views:
+	@$(call check_views,$(VIEWS),$(BUILD)/check_views,$(VIEW_CORNERS),func shift)
+
+# The bad views must be refused, for the reasons that the case names: a copy of the set
+# with the abstract and the slow functional constraints edited.
+VIEWS_BAD := $(BUILD)/views_bad
+check-views-bad:
+	@rm -rf $(VIEWS_BAD) $(BUILD)/check_views_bad_*.log && mkdir -p $(VIEWS_BAD)
+	@for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $(VIEWS_BAD)/; done
+	@for file in lalibela_cce.lef lalibela_cce_func_ss.sdc; do \
+		rm $(VIEWS_BAD)/$$file && sed -f tests/cases/views_bad.sed $(VIEWS)/$$file > $(VIEWS_BAD)/$$file || exit 1; \
+	done
+	@if ($(call check_views,$(VIEWS_BAD),$(BUILD)/check_views_bad,ss,func)); then \
+		echo "check-views-bad: the bad views passed"; exit 1; \
+	fi; \
+	for reason in $$(grep -E "^# expect: " tests/cases/views_bad.sed | cut -d' ' -f3); do \
+		cat $(BUILD)/check_views_bad_*.log | grep -q "^check: FAIL $$reason" || { echo "check-views-bad: no $$reason failure"; exit 1; }; \
+	done; \
+	echo "check-views-bad: refused as expected"
 
 # Checks
 # The constraint check reads one mode's SDC on the placed design and fails on any
@@ -275,7 +321,7 @@ signoff-early: $(BUILD)/global_place.odb
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own scripts
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) check-floorplan-final clock-report vt-report scan-shift scan-shift-bad xcheck || status=1; \
+	$(MAKE) check-floorplan-final clock-report vt-report scan-shift scan-shift-bad check-views check-views-bad xcheck || status=1; \
 	exit $$status
 
 # The CI suite, as the README gives it

@@ -8,11 +8,91 @@ registers are in the interface page.
 Views
 -----
 
-``make views`` writes the hand-off set under ``build/views/``: the GDS, an abstract LEF, Liberty timing views at
-the slow, typical and fast corners, the final netlist, SPEF at each corner and the constraints by mode. Each
-timing view is written in an OpenROAD session of its own with one corner loaded, because a session with several
-corners gives the fast view the slow clock-to-output. The views are written from a copy of the constraints without
-``set_driving_cell``, so the clock port's driving cell is not counted into every arc.
+``make views`` writes the hand-off set into ``build/views/`` from the final layout. Each timing file is written in
+an OpenROAD session of its own with one corner loaded, because a session with several corners gives the fast view
+the slow clock-to-output. The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``lalibela_cce.gds``
+     - Layout with the kit's cell layouts. The SRAMs have no layout in the kit and stay abstract.
+   * - ``lalibela_cce.lef``
+     - Abstract: outline, signal pins on M4 (west and east edges) and M5 (north and south edges), ``VDD`` and
+       ``VSS`` on their M8 and M9 straps, and every layer up to M9 obstructed over the whole block
+   * - ``lalibela_cce.v``
+     - Final netlist, without fill, tap cells or supply connections
+   * - ``lalibela_cce_ss.lib``, ``lalibela_cce_tt.lib``, ``lalibela_cce_ff.lib``
+     - Timing models of the functional mode at SS, TT and FF (libraries ``lalibela_cce_ss``, ``lalibela_cce_tt``
+       and ``lalibela_cce_ff``, cell ``lalibela_cce``)
+   * - ``lalibela_cce.spef``
+     - Parasitics of the final layout, for every corner
+   * - ``lalibela_cce_func_ss.sdc``, ``lalibela_cce_func_tt.sdc``, ``lalibela_cce_func_ff.sdc``
+     - Constraints of the functional mode at SS, TT and FF
+   * - ``lalibela_cce_shift_ss.sdc``, ``lalibela_cce_shift_tt.sdc``, ``lalibela_cce_shift_ff.sdc``
+     - Constraints of the scan shift mode at SS, TT and FF
+
+The kit has a single extraction rule set, so the SPEF is extracted once and stands for all three corners. The flow
+and sign-off both extract with that rule set and read one set of parasitics at SS, TT and FF, so there is no SPEF
+of a corner of its own.
+
+The timing models are written from the delivered functional constraints without their driving cells, so the clock
+port's driving cell is not counted into every arc. They cover the functional mode only. The SRAMs have a typical
+view only, which stands in at every corner with a 10% derate, so every figure of a path through a macro is an
+estimate.
+
+The constraints are written by the flow from ``constraints/func.sdc`` and ``constraints/shift.sdc``, read on the
+final layout with its parasitics at one corner and written out again by OpenSTA. Every value is resolved (clocks,
+uncertainty, derates, case analysis, exceptions, drivers, loads and port delays, one port to a line, in ps and fF),
+so they read in any SDC timer without the sign-off helper that the block's constraints source. The port delays are
+the one change. In ``constraints/`` each of them counts from the mean clock arrival at the block's registers
+(specification, "Port budgets"), which the helper measures on the layout and gives as a ``-reference_pin`` on the
+register nearest that mean. In the delivered files the reference is a virtual clock, ``core_clk_outside`` or
+``axi_clk_outside``, with the waveform and uncertainty of its clock and the mean arrival at that corner as its
+latency, and the port delays keep the specification's budgets (500 ps on the event port, for example). The mean is
+taken over the registers' clock pins, the SRAMs left out, midway between each pin's early and late arrival, so it
+lies below the late arrivals that the clock report gives. It differs by corner, so there is one file for each mode
+and corner. On the layout of run 008d the latencies are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk_outside``, ``func``
+     - ``axi_clk_outside``, ``func``
+     - ``core_clk_outside``, ``shift``
+   * - SS
+     - 256.1 ps
+     - 259.8 ps
+     - 260.6 ps
+   * - TT
+     - 198.8 ps
+     - 200.8 ps
+     - 205.9 ps
+   * - FF
+     - 170.1 ps
+     - 171.4 ps
+     - 179.6 ps
+
+Timed in a fresh OpenSTA session with the delivered netlist and SPEF, the worst path between registers has the
+same slack as under the block's constraints on the final layout in every mode and corner, and run 008d's
+functional setup at SS (+5.5 ps) and hold at FF (-13.4 ps) come out the same. Port paths differ, because sign-off
+times them from the reference register's own early or late arrival, with the common part of their clock paths
+credited, where the delivered files count from the mean. On run 008d the worst port hold in function mode at SS
+is 11.3 ps in sign-off (from ``scan_in[3]``) and 26.9 ps with the delivered files (from ``s_axi_wdata[24]``), and
+the worst port setup at TT is 235.8 ps in sign-off and 220.3 ps with the delivered files (both at ``upd_valid``).
+
+In the shift mode, which holds ``scan_en`` at 1, OpenSTA with the kit's Liberty passes no clock through a clock gate
+whose test enable is held, so it leaves the registers behind the gates unclocked (13,874 endpoints unconstrained
+on run 008d), and the flow takes the shift files' mean over the other registers. That mean lies 4.5 ps above the
+sign-off's at SS and 9.6 ps above at FF. Sign-off times every register in both modes.
+
+``make check-views`` reads the set back. The abstract is read in OpenROAD with the kit's technology LEF, and each
+pin must lie on the edge and layer that the floorplan names. Each timing model is read in OpenSTA against the
+netlist's ports. The netlist, SPEF and constraints of each mode and corner are timed in a fresh OpenSTA session
+against the flow's own timing of the block's constraints.
 
 Clocks
 ------
@@ -78,8 +158,8 @@ Power
 
 The block's supply pins are its M8 and M9 straps, ``VDD`` and ``VSS``. The top-level grid must reach them over the
 whole block, because the block's own static IR drop budget is part of the top-level budget, and the two drops
-add. Signals use M1 to M7 only, so the top level may route over the block on M8 and M9 only where its own straps
-leave room.
+add. Signals inside the block use M1 to M7 only, but the abstract obstructs every layer up to M9 over the whole
+block, so the top level routes no signal across it.
 
 Test
 ----
