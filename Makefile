@@ -50,6 +50,19 @@ $(BUILD)/lib/.unpacked:
 	done
 	@touch $@
 
+# The shift mode's sessions read copies whose clock gates pass the clock with the test
+# enable held (scripts/shift_liberty.sed).
+SHIFT_LIB_DIR := $(BUILD)/lib_shift
+$(SHIFT_LIB_DIR)/.unpacked: $(BUILD)/lib/.unpacked scripts/shift_liberty.sed
+	@rm -rf $(SHIFT_LIB_DIR) && mkdir -p $(SHIFT_LIB_DIR)
+	@for library in $(BUILD)/lib/*.lib; do \
+		case $$library in \
+			*_SEQ_*) sed -f scripts/shift_liberty.sed $$library > $(SHIFT_LIB_DIR)/$$(basename $$library) ;; \
+			*) cp $$library $(SHIFT_LIB_DIR)/ ;; \
+		esac; \
+	done
+	@touch $@
+
 # Stages
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/lib/.unpacked FORCE
@@ -82,10 +95,11 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb FORCE
 		  FLOW_CORNER=ss $(OPENROAD) flow/cts_slew.tcl && cp $(BUILD)/cts_built.odb $@; })
 
 route: $(BUILD)/route.odb
-$(BUILD)/route.odb: $(BUILD)/cts.odb FORCE
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(SHIFT_LIB_DIR)/.unpacked FORCE
 	$(call stage,route,$< flow/route_global.tcl flow/route_shift.tcl flow/route.tcl flow/routing.tcl flow/report.tcl \
-		constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),\
-		{ $(OPENROAD) flow/route_global.tcl && FLOW_CORNERS="tt ff" $(OPENROAD) flow/route_shift.tcl && $(OPENROAD) flow/route.tcl; })
+		constraints/func.sdc constraints/shift.sdc scripts/shift_liberty.sed $(FLOW_COMMON),\
+		{ $(OPENROAD) flow/route_global.tcl && \
+		  FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_CORNERS="tt ff" $(OPENROAD) flow/route_shift.tcl && $(OPENROAD) flow/route.tcl; })
 
 recover: $(BUILD)/recover.odb
 $(BUILD)/recover.odb: $(BUILD)/route.odb FORCE
@@ -189,7 +203,7 @@ scan-shift-bad: $(BUILD)/final.odb $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv 
 .PHONY: check-views check-views-bad
 VIEWS := build/views
 VIEW_CORNERS := ss tt ff
-views: $(BUILD)/final.gds
+views: $(BUILD)/final.gds $(SHIFT_LIB_DIR)/.unpacked
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	@for corner in $(VIEW_CORNERS); do \
 		for view in func shift model; do \
@@ -197,7 +211,8 @@ views: $(BUILD)/final.gds
 				grep -v "^set_driving_cell" $(VIEWS)/lalibela_cce_func_$$corner.sdc > $(BUILD)/views_model_$$corner.sdc || exit 1; \
 			fi; \
 			log=$(BUILD)/views_$${view}_$$corner.log; \
-			FLOW_CORNER=$$corner FLOW_VIEW=$$view FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef \
+			library_dir=$(BUILD)/lib; if [ $$view = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
+			FLOW_LIB_DIR=$$library_dir FLOW_CORNER=$$corner FLOW_VIEW=$$view FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef \
 				FLOW_SDC=$(BUILD)/views_model_$$corner.sdc FLOW_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
 				|| { tail -20 $$log; exit 1; }; \
 			grep "^views:" $$log; \
@@ -218,20 +233,22 @@ define check_views
 	if [ $$status -ne 0 ] || ! grep -q "^check: 0 failures" $$log; then failed="$$failed abstract"; fi; \
 	for corner in $(3); do for mode in $(4); do \
 		log=$(2)_$${mode}_$$corner.log; \
-		FLOW_CHECK=timing FLOW_VIEWS=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner $(STA) scripts/check_views.tcl > $$log 2>&1; \
+		library_dir=$(BUILD)/lib; if [ $$mode = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
+		FLOW_LIB_DIR=$$library_dir FLOW_CHECK=timing FLOW_VIEWS=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+			$(STA) scripts/check_views.tcl > $$log 2>&1; \
 		status=$$?; grep "^check" $$log; \
 		if [ $$status -ne 0 ] || ! grep -q "^check: 0 failures" $$log; then failed="$$failed $${mode}_$$corner"; fi; \
 	done; done; \
 	test -z "$$failed" || { echo "check-views: failed at$$failed"; false; }
 endef
 
-check-views:
+check-views: $(SHIFT_LIB_DIR)/.unpacked
 	@$(call check_views,$(VIEWS),$(BUILD)/check_views,$(VIEW_CORNERS),func shift)
 
 # The bad views must be refused, for the reasons that the case names: a copy of the set
 # with the abstract and the slow functional constraints edited.
 VIEWS_BAD := $(BUILD)/views_bad
-check-views-bad:
+check-views-bad: $(SHIFT_LIB_DIR)/.unpacked
 	@rm -rf $(VIEWS_BAD) $(BUILD)/check_views_bad_*.log && mkdir -p $(VIEWS_BAD)
 	@for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $(VIEWS_BAD)/; done
 	@for file in lalibela_cce.lef lalibela_cce_func_ss.sdc; do \
@@ -319,8 +336,11 @@ signoff-early: $(BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out $(SIGNOFF_OUT)/early
 
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own scripts
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	$(MAKE) check-floorplan-final clock-report vt-report scan-shift scan-shift-bad check-views check-views-bad xcheck || status=1; \
 	exit $$status
 

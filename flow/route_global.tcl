@@ -11,8 +11,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_adjustment
 set_dont_use $place_dont_use
-set route_slew_margin 10
-set route_cap_margin 10
+set route_slew_margin 20
+set route_cap_margin 20
 
 # Global route
 # The router stops with an error while any overflow is left.
@@ -23,8 +23,9 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/route_co
 # wires' extraction (60 ps and 25 ps) made the routed result worse, setup -99.8 ps and
 # hold -33.7 ps with 10,000 more hold buffers (run 008c), so timing keeps the tree
 # stage's margins and the ECO on the routed database takes the rest. Slew and
-# capacitance take a margin of their own: six pins ended 5.3% over the slew limit
-# after extraction (run 008d).
+# capacitance take a margin of their own: with none, six pins ended 5.3% over the
+# slew limit after extraction (run 008d), and with 10%, eleven pins 2.0% over, so
+# the extraction read up to 13% above this estimate (run 010).
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
