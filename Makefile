@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
 
 .PHONY: all synth floorplan pdn scan global_place place cts route recover eco finish views clock-report \
-        clock-report-cts correlate-rc vt-report scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-final \
+        clock-report-cts correlate-rc power-report power-report-bad recover-shift vt-report scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-final \
         check-constraints check-constraints-bad image clean-flow bench xcheck signoff-function signoff-early signoff test FORCE
 
 all: views
@@ -195,6 +195,56 @@ scan-shift-bad: $(BUILD)/final.odb $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv 
 		echo "scan-shift-bad: the broken chain passed"; exit 1; \
 	fi; \
 	echo "scan-shift-bad: refused as expected"
+
+# Workload activity of a layout netlist
+# The bench's workload run on the database's netlist, with the SRAM models' undefined read
+# data held at zero (FOUR_STATE in two-state Verilator, as X reads as zero there). The SAIF
+# starts at the workload window's first edge, which the RTL run prints; Verilator still
+# counts its duration from time zero, so the duration is cut to the window, and only the
+# bench's hierarchy is kept, since OpenSTA reads one top instance.
+POWER_DIR := $(BUILD)/power
+BENCH_SOURCES := tb/cce_model_pkg.sv tb/lalibela_cce_tb.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+$(BUILD)/%_workload.saif: $(BUILD)/%.odb $(SCAN_DIR)/cells.v scripts/power_trace.sv $(BENCH_SOURCES)
+	@mkdir -p $(POWER_DIR)/$*
+	FLOW_DB=$< FLOW_NETLIST=$(POWER_DIR)/$*/netlist.v $(OPENROAD) scripts/write_netlist.tcl > $(POWER_DIR)/$*/netlist.log 2>&1
+	$(MAKE) -f tests/bench.mk run-workload
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFOUR_STATE --x-assign 0 --x-initial 0 \
+		--trace-saif --trace-underscore --output-split 5000 --output-split-cfuncs 1000 \
+		--timescale 1ns/1ps --top-module lalibela_cce_tb -Irtl --Mdir $(POWER_DIR)/$*/obj \
+		rtl/cce_pkg.sv $(POWER_DIR)/$*/netlist.v $(SCAN_DIR)/cells.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+		tb/cce_model_pkg.sv tb/lalibela_cce_tb.sv scripts/power_trace.sv > $(POWER_DIR)/$*/build.log 2>&1 \
+		|| { tail -20 $(POWER_DIR)/$*/build.log; exit 1; }
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "workload_from_ns" {print $$3}' build/bench/workload.log); \
+	test -n "$$from" || { echo "workload: no window in build/bench/workload.log"; exit 1; }; \
+	$(POWER_DIR)/$*/obj/Vlalibela_cce_tb +test=workload +period_ns=1.25 +from_ns=$$from \
+		+saif=$(POWER_DIR)/$*/raw.saif > $(POWER_DIR)/$*/workload.log 2>&1; \
+	grep -q '^BENCH PASS$$' $(POWER_DIR)/$*/workload.log || { tail $(POWER_DIR)/$*/workload.log; exit 1; }; \
+	grep -q "^FIGURE workload_from_ns $$from$$" $(POWER_DIR)/$*/workload.log || { echo "workload: netlist window differs"; exit 1; }; \
+	awk -v from_ns=$$from ' \
+		/^\(TIMESCALE / && $$0 != "(TIMESCALE 1ps)" { print "workload: unexpected " $$0 > "/dev/stderr"; exit 1 } \
+		/^\(DURATION [0-9]+\)$$/ { gsub(/[()]/, ""); printf "(DURATION %d)\n", $$2 - from_ns * 1000; next } \
+		/^ \(INSTANCE / { skip = $$2 != "lalibela_cce_tb" } \
+		skip { if ($$0 == " )") skip = 0; next } \
+		{ print }' $(POWER_DIR)/$*/raw.saif > $@.tmp && mv $@.tmp $@; \
+	rm -f $(POWER_DIR)/$*/raw.saif
+
+# Shift mode after recovery, at SS, TT and FF; fails on any negative hold, or setup at SS
+recover-shift: $(BUILD)/recover.odb $(SHIFT_LIB_DIR)/.unpacked
+	@FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_MODE=shift FLOW_DB=$< FLOW_SPEF=$(BUILD)/route.spef $(OPENROAD) scripts/mode_slack.tcl \
+		> $(BUILD)/recover_shift.log 2>&1; status=$$?; grep "^slack:" $(BUILD)/recover_shift.log; test $$status -eq 0
+
+# Workload power at TT and the same-flow loop at SS, of the final layout
+power-report: $(BUILD)/final.odb $(BUILD)/final_workload.saif
+	@FLOW_DB=$< FLOW_SPEF=$(BUILD)/final.spef FLOW_SAIF=$(BUILD)/final_workload.saif $(OPENROAD) scripts/power_report.tcl \
+		> $(BUILD)/power_report.log 2>&1; status=$$?; grep "^power:" $(BUILD)/power_report.log; test $$status -eq 0
+
+# The same report must refuse an activity that misses most pins
+power-report-bad: $(BUILD)/final.odb $(BUILD)/final_workload.saif
+	@awk '/^   \(INSTANCE _0/ {exit} {print}' $(BUILD)/final_workload.saif > $(POWER_DIR)/bad.saif; echo ")))" >> $(POWER_DIR)/bad.saif
+	@if FLOW_DB=$< FLOW_SPEF=$(BUILD)/final.spef FLOW_SAIF=$(POWER_DIR)/bad.saif $(OPENROAD) scripts/power_report.tcl \
+		> $(BUILD)/power_report_bad.log 2>&1; then echo "power-report-bad: the partial activity passed"; exit 1; fi; \
+	grep -q "under 95%" $(BUILD)/power_report_bad.log || { echo "power-report-bad: failed for another reason"; exit 1; }; \
+	echo "power-report-bad: refused as expected"
 
 # Hand-off views
 # Each corner has sessions of its own: one for each mode's constraints, resolved on the

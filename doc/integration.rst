@@ -5,6 +5,18 @@ Lalibela-CCE is delivered as one flat hard macro, ``lalibela_cce``, for the NIC 
 instances, one per port. This page lists what the top level must provide and what it gets. The ports and
 registers are in the interface page.
 
+Placement
+---------
+
+The macro is 231.926 x 115.963 um, with the events on the west edge, the updates on the east edge, the register
+port, clock and resets on the north edge and the test ports on the south edge. Each of the two instances may be
+placed R0, MX, MY or R180, which keeps the M4 pins on the west and east edges and the M5 pins on the north and
+south edges, but not rotated by 90 degrees, since the pins' layers would then cross their edges. An instance
+placed MY has its event pins on the east, so the receive pipeline of that port should sit east of it. The
+abstract obstructs every layer up to M9 over the whole outline, so no top-level cell or signal wire may cross the
+block. The top level reaches the block's supply only through its M8 and M9 straps (1.6 um wide at a 21.6 um
+pitch), and its own straps over the block must lie on the block's.
+
 Views
 -----
 
@@ -85,9 +97,11 @@ is 11.3 ps in sign-off (from ``scan_in[3]``) and 26.9 ps with the delivered file
 the worst port setup at TT is 235.8 ps in sign-off and 220.3 ps with the delivered files (both at ``upd_valid``).
 
 In the shift mode, which holds ``scan_en`` at 1, OpenSTA with the kit's Liberty passes no clock through a clock gate
-whose test enable is held, so it leaves the registers behind the gates unclocked (13,874 endpoints unconstrained
-on run 008d), and the flow takes the shift files' mean over the other registers. That mean lies 4.5 ps above the
-sign-off's at SS and 9.6 ps above at FF. Sign-off times every register in both modes.
+whose test enable is held, and would leave every register behind a gate unclocked (13,874 endpoints on run 008d).
+The flow's shift-mode sessions, the views' among them, therefore read run-time copies of the kit's sequential
+Liberty in which the gate's falling arc drops its enable condition (``scripts/shift_liberty.sed``), so that every
+register is clocked in the shift files as in sign-off. A top level that times the shift mode with the kit's
+Liberty needs the same copies.
 
 ``make check-views`` reads the set back. The abstract is read in OpenROAD with the kit's technology LEF, and each
 pin must lie on the edge and layer that the floorplan names. Each timing model is read in OpenSTA against the
@@ -109,8 +123,9 @@ outputs and sample the slave's outputs only at those edges.
 Resets
 ------
 
-``rst_n`` and ``s_axi_aresetn`` are asynchronous inputs and may come from any source. Their minimum low times and
-the first cycle in which each port answers afterwards are in the interface page. ``rst_n`` resets the register
+``rst_n`` and ``s_axi_aresetn`` are asynchronous inputs and may come from any source. ``rst_n`` must stay low for
+at least 2 core cycles (2.5 ns) and ``s_axi_aresetn`` for at least 2 ``axi_clk`` cycles (5 ns). The first cycle
+in which each port answers afterwards is in the interface page. ``rst_n`` resets the register
 port too, so the NIC must reset its register master whenever it asserts ``rst_n``. After ``rst_n`` the register
 port answers within eight cycles, and profiles may be programmed while the lanes clear their memories.
 ``event_ready`` rises only once the clear has ended, about 512 cycles after release.

@@ -65,3 +65,33 @@ reports the function mode on a fresh global route::
 
 Placement now splits nets of more than 32 loads (run 009's finding), which added 836 buffers and took placement
 setup from -13.4 ps to -11.3 ps at SS.
+
+Result
+------
+
+The ECO (threshold-voltage swaps only) took setup from -41.0 ps to +5.3 ps at SS with 548 swaps; function-mode
+hold was +5.1 ps at FF without a swap. The layout has 65,411 cells, 0 overflow and 0 router markers. The full
+sign-off on it (pending rows of run 008d still in place) passed 25 checks, routing, lvs, drc, ir, power,
+gatesim, equiv and mutants among them, and every clock check::
+
+   FAIL  clocks       13 of 14 items passed
+           fail pending/*: nothing fails under the pending row lalibela_cce:clocks: remove the row
+   OPEN  slack        37 of 39 items passed
+           fail hold/shift/TT: -0.005432 ns (at least 0), s_axi_wdata[11] to u_axil.wdata_reg[11]_reg/D; 11 of 18464 endpoints miss
+           fail hold/shift/FF: -0.013968 ns (at least 0), s_axi_wdata[11] to u_axil.wdata_reg[11]_reg/D; 34 of 18464 endpoints miss
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 11 pins over; worst _093676_/A 0.3265 ns (at most 0.32)
+   FAIL  record       21 of 23 items passed
+   SIGNOFF FAIL lalibela_cce (not signed off): 25 passed; failed: clocks, record; open: slack, electrical
+
+Function-mode setup and hold now pass at every corner (setup +5.3 ps at SS, hold -14.0 ps only in shift mode).
+The shift-mode misses are AXI inputs into ``u_axil``, which the route stage's shift repair never saw: in OpenSTA
+a clock gate whose test enable is held at 1 passes no clock with the kit's Liberty, so in the flow's shift
+session every register behind a gate, the divided AXI registers among them, was unclocked. Timed with run-time
+Liberty copies whose gate arcs drop that enable condition, the same layout reads -5.4 ps at TT and -13.5 ps at FF
+in shift mode, as sign-off does. The route stage's shift session now reads those copies, and on run 010's
+database it then finds and repairs 60 hold misses (before: -0.7 ps at FF) instead of none.
+
+The 10% slew margin before routing left eleven pins 2% over the limit, so the extraction read up to 13% above the
+estimate there; the margin is now 20%. The record check failed because ``runs/signoff.csv`` still held run
+008d's figures.

@@ -151,3 +151,27 @@ placed cells without taps and fill. Each row names its record.
      - 63,377
      - 
      - 008_route
+   * - 009
+     - 0fad583 (run 008d's layout)
+     - 3
+     - estimate against extraction
+     - -27.8 on a fresh global route, -56.5 extracted
+     - 
+     - 
+     - 
+     - 
+     - 63,377
+     - 
+     - 009_rc_correlation
+   * - 010
+     - 7e6ae80
+     - 3
+     - detailed route, ECO, fill, GDS, sign-off
+     - +5.3 (-41.0 before the ECO)
+     - 0.0
+     - +5.1 (function mode); -14.0 in shift mode at sign-off
+     - 0
+     - 0
+     - 65,411
+     - 8,985.8 (sign-off)
+     - 010_tree_reach
