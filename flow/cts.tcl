@@ -269,8 +269,12 @@ puts "cts: $local_leaves local leaf buffers for flops beyond $leaf_reach um of a
 # further than the reach are grouped, and each group takes a copy of the leaf buffer
 # at its centre, fed from the same net, so that it is clocked with its sibling
 # leaves; when no sink is near, the first group keeps the buffer. The reach is that of
-# the leaves of run 008d that stayed under 46 ps at TT after routing.
+# the leaves of run 008d that stayed under 46 ps at TT after routing. A leaf of more
+# than 24 sinks, which the moves above can make (67 on one leaf of axi_clk, 98 ps at
+# TT on the global routes of run 011), is cut into strips of about the cluster size
+# across x, each strip on a copy of the buffer.
 set split_reach 30.0
+set leaf_sinks_max 24
 set centre_offset 5.0
 set split_leaves 0
 set moved_leaves 0
@@ -304,16 +308,29 @@ foreach net [$block getNets] {
         incr moved_leaves
     }
     set far {}
+    set near {}
     foreach sink $sinks {
         lassign $sink iterm x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $split_reach]} {
             lappend far $sink
+        } else {
+            lappend near $sink
         }
     }
     set groups [sink_groups $far $split_reach]
-    if {[llength $far] == [llength $sinks]} {
-        $driver setLocation {*}[group_centre [lindex $groups 0]]
+    if {![llength $near]} {
+        set near [lindex $groups 0]
         set groups [lrange $groups 1 end]
+        $driver setLocation {*}[group_centre $near]
+    }
+    if {[llength $near] > $leaf_sinks_max} {
+        set parts [expr {int(ceil([llength $near] / double($cts_cluster_size)))}]
+        set size [expr {int(ceil([llength $near] / double($parts)))}]
+        set near [lsort -integer -index 1 $near]
+        for {set start $size} {$start < [llength $near]} {incr start $size} {
+            lappend groups [lrange $near $start [expr {$start + $size - 1}]]
+        }
+        $driver setLocation {*}[group_centre [lrange $near 0 [expr {$size - 1}]]]
     }
     set feed [[$driver findITerm A] getNet]
     foreach group $groups {
@@ -322,7 +339,7 @@ foreach net [$block getNets] {
     }
 }
 puts "cts: $moved_leaves leaf buffers moved to their sinks' centre"
-puts "cts: $split_leaves leaf buffers split off leaves beyond $split_reach um"
+puts "cts: $split_leaves leaf buffers split off leaves wider than $split_reach um or of more than $leaf_sinks_max sinks"
 
 # Macro clock pins on the register tree
 # Each macro takes a buffer of its own at its clock pin, fed from the net above the
