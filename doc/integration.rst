@@ -66,7 +66,7 @@ register nearest that mean. In the delivered files the reference is a virtual cl
 latency, and the port delays keep the specification's budgets (500 ps on the event port, for example). The mean is
 taken over the registers' clock pins, the SRAMs left out, midway between each pin's early and late arrival, so it
 lies below the late arrivals that the clock report gives. It differs by corner, so there is one file for each mode
-and corner. On the layout of run 008d the latencies are:
+and corner. On the layout of run 011 the latencies are:
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +76,17 @@ and corner. On the layout of run 008d the latencies are:
      - ``axi_clk_outside``, ``func``
      - ``core_clk_outside``, ``shift``
    * - SS
-     - 256.1 ps
-     - 259.8 ps
-     - 260.6 ps
+     - 258.8 ps
+     - 265.3 ps
+     - 258.8 ps
    * - TT
-     - 198.8 ps
-     - 200.8 ps
-     - 205.9 ps
+     - 200.9 ps
+     - 204.8 ps
+     - 200.9 ps
    * - FF
-     - 170.1 ps
-     - 171.4 ps
-     - 179.6 ps
+     - 172.1 ps
+     - 174.8 ps
+     - 172.1 ps
 
 Timed in a fresh OpenSTA session with the delivered netlist and SPEF, the worst path between registers has the
 same slack as under the block's constraints on the final layout in every mode and corner, and run 008d's
@@ -113,9 +113,9 @@ Clocks
 
 ``clk`` is the only clock input. It must be balanced at the top level to the same insertion figures that the block
 uses for its own port budgets (350 ps to the block's registers), since every port delay counts from the mean clock
-arrival at the block's port registers. On the routed layout of run 008d the block's own tree reaches its
-``core_clk`` registers and SRAM clock pins at a mean of 276.5 ps at SS (257.3 to 314.1 ps) and 183.2 ps at FF
-(164.9 to 229.9 ps), and its ``axi_clk`` registers at a mean of 280.4 ps at SS and 184.6 ps at FF, as
+arrival at the block's port registers. On the routed layout of run 011 the block's own tree reaches its
+``core_clk`` registers and SRAM clock pins at a mean of 279.5 ps at SS (247.6 to 314.3 ps) and 185.5 ps at FF
+(160.1 to 211.9 ps), and its ``axi_clk`` registers at a mean of 286.7 ps at SS and 188.5 ps at FF, as
 ``make clock-report`` measures them with the extracted parasitics. The register port runs on the block's own ``axi_clk``, which rises with
 ``clk`` at the end of every cycle in which ``axi_phase`` is high. A register master on ``clk`` must change its
 outputs and sample the slave's outputs only at those edges.
@@ -173,7 +173,8 @@ Power
 
 The block's supply pins are its M8 and M9 straps, ``VDD`` and ``VSS``. The top-level grid must reach them over the
 whole block, because the block's own static IR drop budget is part of the top-level budget, and the two drops
-add. Signals inside the block use M1 to M7 only, but the abstract obstructs every layer up to M9 over the whole
+add. Fed at its M8 and M9 straps, the block drops 1.77% on VDD and 0.96% on VSS (sign-off ``ir``, run 011) of the
+3% per rail that the specification allows, with the SRAMs' power taken from estimates. Signals inside the block use M1 to M7 only, but the abstract obstructs every layer up to M9 over the whole
 block, so the top level routes no signal across it.
 
 Test

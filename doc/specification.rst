@@ -407,7 +407,8 @@ so the tree keeps the minimum width (run 008). The leaves hold at most 16 flops 
 flops in 40 um routed 90 to 100 um of wire on M2 to M4 and reached 55 to 61 ps of clock pin slew at TT against the
 sign-off's 60 ps (run 008d). A flop that the tree builder leaves on a branch net joins the nearest ungated leaf
 only within 16 um of its buffer. Flops further out get a leaf buffer of their own at their centre, since seven of
-them, 37 to 52 um from their leaf, had 148 ps of slew (run 008d). The macros' clock pins hang on the register tree,
+them, 37 to 52 um from their leaf, had 148 ps of slew (run 008d). Leaf buffers stand at their sinks' centre, and a
+leaf wider than 30 um or of more than 24 sinks is cut, each part on a copy of the leaf buffer (run 011). The macros' clock pins hang on the register tree,
 not on a separate macro tree. The divider's gate sits near the root,
 so ``axi_clk``'s insertion delay stays within about 50 ps of ``core_clk``'s. The targets are 350 ps of insertion
 on ``core_clk``, 420 ps on ``axi_clk`` and 80 ps of skew.

@@ -175,3 +175,39 @@ placed cells without taps and fill. Each row names its record.
      - 65,411
      - 8,985.8 (sign-off)
      - 010_tree_reach
+   * - 010r
+     - 7e6ae80 (run 010's routed layout)
+     - 3
+     - leakage recovery by slack, outside the flow
+     - -41.0 (before the ECO, unchanged)
+     - -349.2
+     - +5.0
+     - 
+     - 
+     - 65,411
+     - 
+     - 010_recovery_trial
+   * - 011
+     - 069b53f (started at d2969c5)
+     - 3
+     - release: every stage to GDS, views, sign-off (SIGNOFF PASS), own scripts
+     - +6.4 (-51.1 before the ECO)
+     - 0.0
+     - +1.7
+     - 0
+     - 0
+     - 66,083 (sign-off count)
+     - 9,124.7 (sign-off)
+     - 011_release
+   * - 012
+     - 0fad583 (run 008d's routed layout)
+     - 3
+     - ECO that adds cells, outside the flow
+     - +5.5
+     - 0.0
+     - -3.9
+     - 
+     - 0
+     - 63,539
+     - 
+     - 012_eco_cells
