@@ -80,3 +80,12 @@ The own scripts ran on the same layout::
    scan-shift-bad: refused as expected
    check: PASS setup_func_ss between registers 6.41 ps (flow 6.41), all paths 6.41 ps (flow 6.41), finish stage 6.4 ps
    check: PASS hold_func_ff between registers 1.71 ps (flow 1.71), all paths 1.71 ps (flow 1.71), finish stage 1.7 ps
+
+With nothing pending, ``signoff run signoff/lalibela_cce.toml --release -j 8`` ran on the same layout with the
+recorded figures in place::
+
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS lalibela_cce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Not run on this layout: ``make power-report`` (its netlist simulation takes about half an hour), the cell-adding
+ECO of run 012 and the recovery by slack of run 010r, neither of which is part of the flow.

@@ -5,71 +5,102 @@ and a delay law for each of 768 flows, takes ACK, CNP and RTT-sample events on a
 sends rate and window updates to the transmit scheduler. It is one flat ASAP7 macro at 800 MHz with three update
 lanes, six SRAM macros and an AXI4-Lite register port on a divided 400 MHz clock.
 
-![Routed layout before fill, run 008d: state and timer macros brown, flops green, logic blue-grey, clock gates red](doc/images/routed.png)
+![Routed layout before fill, run 011: state and timer macros brown, flops green, logic blue-grey, clock gates red](doc/images/routed.png)
 
-**Status: not signed off.** The RTL, the bench and the whole flow to GDS are done and the full `signoff run` has
-run on the routed layout (run 008d). Its verdict with the pending rows of commit 2f882c9 is SIGNOFF OPEN: 26 checks
-pass, among them goals and record, and three are open in `signoff/pending`. The misses: hold at FF misses by 13.4
-ps on 8 endpoints in function mode (54 in shift mode), 10 clock pins of one leaf net have 148 ps of slew at TT
-against 60 ps, and 6 data pins are up to 5% over the slew limit at SS. The project's own scripts all pass on the
-same layout. See "Open items".
+**Status: signed off, release 1.0.** The release run (run 011) ran `make signoff` from a clean clone to GDS and gave
+SIGNOFF PASS: 27 checks passed, none open, with `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and
+`record` not applicable (see "Release 1.0"). The project's own scripts passed on the same layout. The SRAMs have
+typical views only, so every timing, power and IR figure that touches them is an estimate.
+
+## Release 1.0
+
+Version 1.0 is the flow of commit 069b53f, built and signed off in run 011. The commits after it change records and
+documents only. Run 011 was started on a clean clone with an empty build folder at commit d2969c5, stopped at its route stage
+on its own clock pin slew check, and resumed at 069b53f with the tree stage's fix: synthesis, floorplan, power
+grid, scan and placement kept their results because their inputs are the same at both commits (each stage runs
+again when the content of its inputs changes), and every stage from the tree on ran again (`runs/011_release.rst`).
+
+| Step | Verdict |
+|---|---|
+| `signoff run signoff/lalibela_cce.toml -j 12 --record` (inside `make signoff`) | SIGNOFF PASS, 27 passed |
+| `signoff run signoff/lalibela_cce.toml --release -j 8`, same layout | SIGNOFF PASS, 28 passed (`record` compared with the recorded figures and passed) |
+| `check-floorplan-final`, `clock-report` (SS, FF), `vt-report`, `scan-shift`, `scan-shift-bad`, `check-views`, `check-views-bad`, `xcheck` | all PASS; the broken chain, the bad views and the four-state fault case refused as expected |
+
+The `lock` check reads "not applicable" in a clone outside the project's workspace, since the locked limits are
+compared with their source there only; `signoff lock` passed in the project (LOCK PASS). The DRC deck ran on 58
+of the die's 288 windows, as the command samples them. The hand-off views are in `build/views/` and listed in
+`doc/integration.rst`.
 
 ## Targets and results
 
-Figures from the full sign-off run are from run 008d (layout of commit 0fad583; excerpts in
-`runs/008_signoff.txt`); "own script" figures come from the make targets named, on the same layout.
+Every figure below comes from run 011, the release run: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
+clean clone, the flow of commit 069b53f (excerpts in `runs/011_signoff.txt`, figures in `runs/signoff.csv`). Sign-off
+figures are from the `signoff` command's checks named; the others are the project's own make targets on the same
+layout.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Spread throughput | at least 1,000 events per 1,000 cycles | 1,000 | sign-off bench, run 008d |
-| Single-flow throughput | at least 500 events per 1,000 cycles | 500 | sign-off bench, run 008d |
-| Latency, accept to present | at most 10 cycles | 8 | sign-off bench, run 008d |
+| Spread throughput | at least 1,000 events per 1,000 cycles | 1,000 | sign-off `bench` |
+| Single-flow throughput | at least 500 events per 1,000 cycles | 500 | sign-off `bench` |
+| Latency, accept to present | at most 10 cycles | 8 | sign-off `bench` |
 | Timer lateness | 9,248 cycles (specification, "Timers") | within bound in every run | bench `timers_spread`, `timers_lane` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | sign-off `mutants`, run 008d |
-| Line and branch coverage | 90% each | 100%, 100% | sign-off `coverage`, run 008d |
-| Setup at SS, 5% OCV, 40 ps uncertainty | 0 ps | +5.5 ps (-56.5 ps before the ECO) | sign-off `slack`, run 008d |
-| Hold at FF and TT | 0 ps | -13.4 ps at FF, -6.5 ps at TT in shift mode (missed) | sign-off `slack`, run 008d |
-| Clock insertion, skew | 350 ps core, 420 ps divided, 80 ps | core 314.1 ps and 56.8 ps at SS, 229.9 ps and 65.0 ps at FF; divided 282.5 ps and 4.9 ps at SS | `make clock-report`, run 008d |
-| Clock pin slew (sign-off bar) | 60 ps at TT | 148.0 ps on 10 of 8,911 pins (missed) | sign-off `clocks`, run 008d |
-| Data slew | Liberty's 0.32 ns at SS | 0.3371 ns on 6 pins (missed) | sign-off `electrical`, run 008d |
-| Static IR drop | 3% per rail | VDD 1.75%, VSS 0.91% | sign-off `ir`, run 008d |
-| Power, workload at TT | (reported) | 44.5 mW, of which the SRAMs 33.4 mW (typical views only, an estimate) | sign-off `power`, run 008d |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 8.8%, RVT 64.7%, LVT 26.4% | `make vt-report`, run 008d |
-| Utilization | 54% at floorplan | 54.1% at floorplan, 61.0% placed at the end | `make check-floorplan-final`, run 008d |
-| Outline, die area goal | 2:1, at most 26,900 um2 | 231.93 x 115.96 um die, 26,895 um2 | sign-off `goals`, run 008d |
-| Placed cells | about 50,000 | 63,371 (sign-off count; 55,936 synthesized) | run 008d |
-| Routing | no overflow, no DRC | 0 overflow, 0 router markers; sign-off `routing`, `lvs` and `drc` pass | run 008d |
-| Scan | eight chains, each shifts | 8 chains of 1,113 or 1,114 flops, all shift | `make scan-shift`, run 008d |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | sign-off `mutants` |
+| Line and branch coverage | 90% each | 100%, 100% | sign-off `coverage` |
+| Setup at SS, 5% OCV, 40 ps uncertainty | 0 ps | +6.4 ps (-51.1 ps before the ECO's 983 swaps) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | 0 ps | +1.7 ps at FF, +14.8 ps at TT | sign-off `slack` |
+| Clock insertion, skew, `core_clk` | 350 ps, 80 ps | 314.3 ps and 66.7 ps at SS, 211.9 ps and 51.8 ps at FF | `make clock-report` |
+| Clock insertion, skew, `axi_clk` | 420 ps, 80 ps | 301.8 ps and 20.5 ps at SS, 199.3 ps and 16.6 ps at FF | `make clock-report` |
+| Clock pin slew | 60 ps at TT | 36.8 ps | sign-off `clocks` |
+| Port skew | 62.5 ps `core_clk`, 125 ps `axi_clk` | 14.0 ps, 14.1 ps | sign-off `clocks` |
+| Data slew and capacitance | Liberty's 0.32 ns and 23.04 fF | 0.3117 ns, 10.77 fF | sign-off `electrical` |
+| Static IR drop | 3% per rail | VDD 1.77%, VSS 0.96% | sign-off `ir` |
+| Power, workload at TT | (reported) | 45.6 mW, SRAMs from typical views (an estimate) | sign-off `power` |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 9.8%, RVT 63.4%, LVT 26.8% of 66,083 cells | `make vt-report` |
+| Utilization | 54% at floorplan | 54.1% at floorplan, 62.5% placed at the end | `make check-floorplan-final` |
+| Outline, die area goal | 26,850 to 26,900 um2 | 231.926 x 115.963 um, 26,895 um2 | sign-off `goals` |
+| Placed cells | about 50,000 | 66,083 (sign-off count; 55,936 synthesized) | sign-off `size` |
+| Routing | no overflow, no DRC | 0 overflow, 0 router markers; `routing`, `lvs` and `drc` pass | route stage, sign-off |
+| Scan | eight chains, each shifts | 8 chains of 1,113 or 1,114 flops, all shift | `make scan-shift` |
 
 The throughput figures are measured with time stopped, as the specification allows, and the bench also measures
 the spread load with time running (1,000) and with random flows (881, informational). Timing and power paths
 that touch the SRAMs rest on their typical views only, which the sign-off run names as estimates. The kit's DRC
 deck ran on 58 of the die's 288 windows, as the sign-off command samples them.
 
+The block is one flat partition: no sub-block is hardened, so flat timing across a hierarchy does not apply (the
+sign-off's `levels` check reads "not applicable" for the same reason), and every path is timed flat in the
+sign-off run.
+
 ## RTL freeze
 
 The RTL is frozen at commit 9cdda04. The synthesized standard-cell area at freeze is 7,141 um2, and with the six
-macros (6,320 um2) at 54% utilization it gives a core of 223.24 x 111.51 um and a die of 231.93 x 115.96 um, 2:1.
-That die area stands as a goal in the sign-off configuration. A later RTL change needs a reason from a report, a
-review or a failing test. No file under `rtl/` changed after the freeze.
+macros (6,320 um2) at 54% utilization it gives a core of 223.236 x 111.51 um and a die of 231.926 x 115.963 um,
+2:1. The floorplan script sets that die and core explicitly, and the locked limits hold the die area as a goal
+(26,850 to 26,900 um2). No file under `rtl/` changed after the freeze.
 
 ## Open items
 
-- Hold (run 008d): 8 endpoints miss at FF in function mode, worst -13.4 ps, and 54 in shift mode. The worst is
-  the scan hop from `g_lane[2].u_lane.pending_profile[2]_reg` to `pending_valid_reg`: its capture flop sits
-  50 um from its leaf buffer `clkbuf_leaf_0_clk_regs` on a 108 um wire on M2 and M3, 51 ps late with 153 ps of
-  slew at FF. The same ten far sinks make the clock pin slew miss. The likely cause is the tree stage's move of
-  49 flops from branch nets to leaves, which does not bound the distance to the leaf; the fix is in the tree
-  stage and needs a new route.
-- Hold at TT in shift mode: `s_axi_wdata[24]` to its register misses by 6.5 ps (9 endpoints), an input hold with
-  the specification's 0 ps minimum input delay.
-- Six load pins of placement buffers are up to 5% over the slew limit at SS. The ECO swaps threshold voltages
-  only and does not resize them.
-- OpenROAD's resizer cannot repair the routed database (RSZ-0074, or a crash without global routes; run 008),
-  so the ECO stage adds no cell: it swaps threshold voltages, which moves no wire, and can fix setup but not a
-  hold miss that needs delay.
-- Repair margins of the gap between global-route estimates and extraction made the routed result worse
-  (run 008c), so the gap (about 56 ps of setup) is left to the ECO.
+Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts remain:
+
+- Hold at FF passes by 1.7 ps (`result_last[4]_reg` into lane 2's timer SRAM), and the margin against the
+  sign-off's extraction is that thin. The ECO stage swaps threshold voltages only and cannot add delay.
+- An ECO stage that inserts hold buffers and resizes drivers on the routed database was built and run on run
+  008d (run 012). It routed its changes with 0 markers, took hold at FF from -13.4 to -3.9 ps and cleared the slew
+  misses, but took 52 minutes and left one miss, so it is not part of the flow. Its causes of RSZ-0074 and
+  DRT-1231 are in that record.
+- Setup closes only through the ECO's swaps (983, -51.1 ps to +6.4 ps). The global-route estimate reads 34 ps
+  short of the extraction on a fresh route after repair; run 009 found the per-layer resistance and
+  capacitance already in agreement and the gap in single sink delays of long buffer nets.
+- Leakage recovery in the flow only meets the Vt shares, which the layout meets already, so it swaps nothing. A
+  recovery by slack, tried on run 010 (run 010r), cut standard-cell leakage by 5% (0.221 to 0.210 mW at TT, the
+  SRAMs' 0.773 mW unchanged) and is not part of the flow. `make power-report` was not run on the release layout,
+  since its netlist simulation takes about half an hour; the power figure is the sign-off's.
+- The route stage's shift-mode session reads the constraints before the parasitics, so the port register that
+  the constraints' helper chooses can differ from the sign-off's (run 012). The shift repair's 10 ps margin
+  covered it in run 011.
+- The global-route estimate of clock pin slew is not stable on large leaves: one leaf read 56.7 ps in run 010 and
+  98.3 ps in run 011's first attempt. Leaves are now held to 24 sinks and 30 um, and the extracted worst is
+  36.8 ps.
 - One mutant survives: bit 2 of the dispatcher's per-lane count stuck at 0 only moves the slot in which a pending
   timer event issues, which the specification leaves free. Catching it would need a cycle-exact model of the
   dispatcher.
@@ -100,6 +131,13 @@ SIGNOFF PASS counts as signed off. `build/` may be a link to a cache folder.
 ```
 make test        # the CI suite: bench, four-state check, sign-off function checks, flow to global placement, early sign-off
 make place       # synthesis, floorplan, power grid, scan, placement
-make signoff     # every stage to GDS, the full sign-off run and the project's own scripts
-make route ROUTE_THREADS=14   # detailed route on 14 threads (default 8); run 008 used 14
+make signoff     # every stage to GDS, the views, the full sign-off run and the project's own scripts
+make signoff SIGNOFF_FLAGS=--record   # the same, writing the run's figures into runs/signoff.csv
+make views       # hand-off views in build/views (GDS, LEF, netlist, SPEF, Liberty and SDC at SS, TT and FF)
+make power-report       # workload power at TT and the same-flow loop's setup at SS, from a netlist simulation
+make clock-report vt-report check-views scan-shift   # some of the own scripts that make signoff runs
 ```
+
+Every stage runs again only when the content of its inputs changes. The flow repeats exactly at a fixed thread
+count: run 011 used `THREADS=8` and the default eight detailed-routing threads (`ROUTE_THREADS` overrides them).
+A full run from an empty build folder takes about two hours on eight threads, half of it in detailed routing.
