@@ -4,6 +4,9 @@ Runs
 One row for each flow run that decided something. Slack is in ps at SS for setup and FF for hold. Cells are
 placed cells without taps and fill. Each row names its record.
 
+Release 1.0 is run 011, the flow of commit 069b53f: ``make signoff`` on a clean clone gave SIGNOFF PASS, and
+``signoff run --release`` on the same layout SIGNOFF PASS with 28 checks passed (``runs/011_release.rst``).
+
 .. list-table::
    :header-rows: 1
 
