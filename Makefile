@@ -101,9 +101,6 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(SHIFT_LIB_DIR)/.unpacked FORCE
 		{ $(OPENROAD) flow/route_global.tcl && \
 		  FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_CORNERS="tt ff" $(OPENROAD) flow/route_shift.tcl && $(OPENROAD) flow/route.tcl; })
 
-recover: $(BUILD)/recover.odb
-$(BUILD)/recover.odb: $(BUILD)/route.odb FORCE
-	$(call stage,recover,$< flow/recover.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/recover.tcl)
 
 # Finish and stream
 # The GDS takes the kit's cell layouts, with the platform's layer map from its KLayout
@@ -114,12 +111,17 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Timing ECO, then leakage recovery by slack on the closed layout
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/recover.odb FORCE
+$(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
 	$(call stage,eco,$< flow/eco.tcl flow/routing.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/eco.tcl)
 
+recover: $(BUILD)/recover.odb
+$(BUILD)/recover.odb: $(BUILD)/eco.odb FORCE
+	$(call stage,recover,$< flow/recover.tcl scripts/workload_power.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/recover.tcl)
+
 finish: $(BUILD)/final.gds
-$(BUILD)/final.odb: $(BUILD)/eco.odb FORCE
+$(BUILD)/final.odb: $(BUILD)/recover.odb FORCE
 	$(call stage,finish,$< flow/finish.tcl flow/routing.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),$(OPENROAD) flow/finish.tcl)
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/final.def $@ lalibela_cce \
@@ -230,18 +232,24 @@ $(BUILD)/%_workload.saif: $(BUILD)/%.odb $(SCAN_DIR)/cells.v scripts/power_trace
 
 # Shift mode after recovery, at SS, TT and FF; fails on any negative hold, or setup at SS
 recover-shift: $(BUILD)/recover.odb $(SHIFT_LIB_DIR)/.unpacked
-	@FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_MODE=shift FLOW_DB=$< FLOW_SPEF=$(BUILD)/route.spef $(OPENROAD) scripts/mode_slack.tcl \
+	@FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_MODE=shift FLOW_DB=$< FLOW_SPEF=$(BUILD)/eco.spef $(OPENROAD) scripts/mode_slack.tcl \
 		> $(BUILD)/recover_shift.log 2>&1; status=$$?; grep "^slack:" $(BUILD)/recover_shift.log; test $$status -eq 0
 
-# Workload power at TT and the same-flow loop at SS, of the final layout
+# Workload power at TT and the same-flow loop at SS, before the recovery stage (the ECO's
+# layout) and on the final layout. Recovery and fill change no signal net, so the final
+# netlist's activity serves both; each session still refuses an activity under 95% of pins.
 power-report: $(BUILD)/final.odb $(BUILD)/final_workload.saif
-	@FLOW_DB=$< FLOW_SPEF=$(BUILD)/final.spef FLOW_SAIF=$(BUILD)/final_workload.saif $(OPENROAD) scripts/power_report.tcl \
-		> $(BUILD)/power_report.log 2>&1; status=$$?; grep "^power:" $(BUILD)/power_report.log; test $$status -eq 0
+	@status=0; for stage in eco final; do \
+		label=$$([ $$stage = eco ] && echo "before recovery" || echo "after recovery"); \
+		FLOW_LABEL="$$label" FLOW_DB=$(BUILD)/$$stage.odb FLOW_SPEF=$(BUILD)/$$stage.spef FLOW_SAIF=$(BUILD)/final_workload.saif \
+			$(OPENROAD) scripts/power_report.tcl > $(BUILD)/power_report_$$stage.log 2>&1 || status=1; \
+		grep "^power:" $(BUILD)/power_report_$$stage.log; \
+	done; test $$status -eq 0
 
 # The same report must refuse an activity that misses most pins
 power-report-bad: $(BUILD)/final.odb $(BUILD)/final_workload.saif
 	@awk '/^   \(INSTANCE _0/ {exit} {print}' $(BUILD)/final_workload.saif > $(POWER_DIR)/bad.saif; echo ")))" >> $(POWER_DIR)/bad.saif
-	@if FLOW_DB=$< FLOW_SPEF=$(BUILD)/final.spef FLOW_SAIF=$(POWER_DIR)/bad.saif $(OPENROAD) scripts/power_report.tcl \
+	@if FLOW_LABEL=bad FLOW_DB=$< FLOW_SPEF=$(BUILD)/final.spef FLOW_SAIF=$(POWER_DIR)/bad.saif $(OPENROAD) scripts/power_report.tcl \
 		> $(BUILD)/power_report_bad.log 2>&1; then echo "power-report-bad: the partial activity passed"; exit 1; fi; \
 	grep -q "under 95%" $(BUILD)/power_report_bad.log || { echo "power-report-bad: failed for another reason"; exit 1; }; \
 	echo "power-report-bad: refused as expected"
@@ -391,7 +399,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) check-floorplan-final clock-report vt-report scan-shift scan-shift-bad check-views check-views-bad xcheck || status=1; \
+	$(MAKE) check-floorplan-final clock-report vt-report recover-shift scan-shift scan-shift-bad check-views check-views-bad xcheck || status=1; \
 	exit $$status
 
 # The CI suite, as the README gives it

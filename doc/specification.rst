@@ -436,6 +436,8 @@ and so is every timing figure that rests on the macros' typical-only view.
 Vt mix
 ^^^^^^
 
-Synthesis maps LVT first (flip-flops and clock buffers), then RVT and SLVT. After timing closes, a recovery
-stage swaps cells to RVT by slack, with both corners timed after each pass, until SLVT is at most 32% and RVT at
-least 35% of cells. The cells on the same-flow loop are the ones it must leave fast.
+Synthesis maps LVT first (flip-flops and clock buffers), then RVT and SLVT. After the timing ECO has closed
+setup and hold, a recovery stage moves logic cells one step up (SLVT to LVT, LVT to RVT) wherever the setup slack
+around the cell exceeds 15 ps, in passes from 120 ps of slack down to 15 ps, with setup at SS and hold at SS, TT
+and FF timed after every pass; a pass that takes a worst slack under its floor goes back whole. SLVT must end at
+most 32% and RVT at least 35% of cells. The cells on the same-flow loop are the ones it must leave fast.

@@ -7,7 +7,7 @@
 # buffer-removal estimate (run 008), so cells are neither added nor moved.
 source flow/open.tcl
 set out_dir $::env(FLOW_OUT)
-read_db $out_dir/recover.odb
+read_db $out_dir/route.odb
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -1,7 +1,7 @@
 # Fill, final database, DEF, netlist, constraints and parasitics
 source flow/open.tcl
 set out_dir $::env(FLOW_OUT)
-read_db $out_dir/eco.odb
+read_db $out_dir/recover.odb
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
