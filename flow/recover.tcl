@@ -26,6 +26,14 @@ read_eco_spef
 # recovery hold margin.
 set recovery_setup_floor 5
 
+# Slew, in ps: a slower cell drives its nets with a slower edge, and that edge slows the
+# next cell's output edge too. Judged by slack alone, recovery left 57 pins up to 4.6%
+# over the Liberty's 320 ps at SS (run 013's first attempt), so a swapped cell goes back
+# where a pin on its output nets, or on the nets that its loads drive, ends over 310 ps
+# (the limit less 3%), and the pass goes back whole if more pins break a limit than at
+# the start.
+set recovery_slew_max 310
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -100,6 +108,41 @@ proc instance_slack {inst} {
     return $worst
 }
 
+# Worst slew at the pins of an instance's output nets and of the nets that its logic
+# loads drive, at the slowest corner loaded
+proc pin_slew {iterm} {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    return [expr {[string is double -strict $slew] ? $slew : 0.0}]
+}
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc output_slew {inst} {
+    set worst 0.0
+    foreach net [output_nets $inst] {
+        foreach iterm [$net getITerms] {
+            set worst [expr {max($worst, [pin_slew $iterm])}]
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$load getMaster] isBlock]} {
+                continue
+            }
+            foreach next_net [output_nets $load] {
+                foreach next_iterm [$next_net getITerms] {
+                    set worst [expr {max($worst, [pin_slew $next_iterm])}]
+                }
+            }
+        }
+    }
+    return $worst
+}
+
 proc recovery_figures {when} {
     global block
     set counts [vt_counts $block]
@@ -121,6 +164,8 @@ proc recovery_figures {when} {
 
 recovery_figures before
 set start_slacks [worst_slacks]
+set start_slew_misses [sta::max_slew_violation_count]
+puts "recover: before $start_slew_misses pins over their slew limit"
 
 # Candidates
 # Logic cells off the clock tree may move up. Flops, clock buffers and gates keep their
@@ -181,13 +226,14 @@ foreach pass_slack $pass_slacks {
     read_eco_spef
 
     # Undo where slack went
-    # Swapped cells that now lie on a path under the margin go back, and then the whole
-    # pass if a worst slack fell under its floor.
+    # Swapped cells that now lie on a path under the margin, or drive an edge over the
+    # slew ceiling, go back, and then the whole pass if a worst slack fell under its floor
+    # or more pins break their slew limit than at the start.
     set below {}
     set moved {SL 0 L 0}
     foreach entry $swapped {
         lassign $entry inst old vt
-        if {[instance_slack $inst] < $recovery_setup_margin} {
+        if {[instance_slack $inst] < $recovery_setup_margin || [output_slew $inst] > $recovery_slew_max} {
             lappend below $entry
         } else {
             dict incr moved $vt
@@ -209,6 +255,10 @@ foreach pass_slack $pass_slacks {
             lappend fallen [format "%s %.1f ps" $label $now]
         }
     }
+    set slew_misses [sta::max_slew_violation_count]
+    if {$slew_misses > $start_slew_misses} {
+        lappend fallen "$slew_misses pins over their slew limit"
+    }
     if {[llength $fallen]} {
         foreach entry $swapped {
             lassign $entry inst old
@@ -219,11 +269,12 @@ foreach pass_slack $pass_slacks {
         break
     }
     lassign $slacks setup_ss hold_ss hold_tt hold_ff
-    puts [format "recover: pass %d (slack over %s ps) moved %d SLVT cells to LVT and %d LVT cells to RVT, %d put back, setup WNS %.1f ps (ss), hold WNS %.1f / %.1f / %.1f ps (ss / tt / ff)" \
-        $pass $pass_slack [dict get $moved SL] [dict get $moved L] [llength $below] $setup_ss $hold_ss $hold_tt $hold_ff]
+    puts [format "recover: pass %d (slack over %s ps) moved %d SLVT cells to LVT and %d LVT cells to RVT, %d put back, setup WNS %.1f ps (ss), hold WNS %.1f / %.1f / %.1f ps (ss / tt / ff), %d pins over their slew limit" \
+        $pass $pass_slack [dict get $moved SL] [dict get $moved L] [llength $below] $setup_ss $hold_ss $hold_tt $hold_ff $slew_misses]
 }
 
 recovery_figures after
+puts "recover: after [sta::max_slew_violation_count] pins over their slew limit"
 set counts [vt_counts $block]
 set total [tcl::mathop::+ {*}[dict values $counts]]
 if {100.0 * [dict get $counts SL] / $total > $slvt_share_max || 100.0 * [dict get $counts R] / $total < $rvt_share_min} {
