@@ -66,7 +66,8 @@ register nearest that mean. In the delivered files the reference is a virtual cl
 latency, and the port delays keep the specification's budgets (500 ps on the event port, for example). The mean is
 taken over the registers' clock pins, the SRAMs left out, midway between each pin's early and late arrival, so it
 lies below the late arrivals that the clock report gives. It differs by corner, so there is one file for each mode
-and corner. On the layout of run 011 the latencies are:
+and corner. On the layout of release 1.1 (run 013; recovery moves no clock cell, so they equal run 011's) the
+latencies are:
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,7 @@ Clocks
 
 ``clk`` is the only clock input. It must be balanced at the top level to the same insertion figures that the block
 uses for its own port budgets (350 ps to the block's registers), since every port delay counts from the mean clock
-arrival at the block's port registers. On the routed layout of run 011 the block's own tree reaches its
+arrival at the block's port registers. On the routed layout of run 013 (release 1.1) the block's own tree reaches its
 ``core_clk`` registers and SRAM clock pins at a mean of 279.5 ps at SS (247.6 to 314.3 ps) and 185.5 ps at FF
 (160.1 to 211.9 ps), and its ``axi_clk`` registers at a mean of 286.7 ps at SS and 188.5 ps at FF, as
 ``make clock-report`` measures them with the extracted parasitics. The register port runs on the block's own ``axi_clk``, which rises with
@@ -173,9 +174,16 @@ Power
 
 The block's supply pins are its M8 and M9 straps, ``VDD`` and ``VSS``. The top-level grid must reach them over the
 whole block, because the block's own static IR drop budget is part of the top-level budget, and the two drops
-add. Fed at its M8 and M9 straps, the block drops 1.77% on VDD and 0.96% on VSS (sign-off ``ir``, run 011) of the
+add. Fed at its M8 and M9 straps, the block drops 1.77% on VDD and 0.96% on VSS (sign-off ``ir``, run 013) of the
 3% per rail that the specification allows, with the SRAMs' power taken from estimates. Signals inside the block use M1 to M7 only, but the abstract obstructs every layer up to M9 over the whole
 block, so the top level routes no signal across it.
+
+The block's power at TT over the bench's workload is 45.5 mW in the sign-off's ``power`` check (run 013), of
+which 33.4 mW is the SRAMs' share from their typical views; ``make power-report`` gives 25.36 mW with 13.7 mW on
+the SRAMs, since the two sessions count the SRAMs' clock-to-read-data arc differently (run 010r). Both rest on
+the SRAMs' typical views and are estimates. Leakage at TT is 0.993 mW, of which 0.773 mW is the SRAMs' and 0.220 mW the standard
+cells' after recovery (0.232 mW before). The final threshold-voltage mix, from ``make vt-report`` on the layout of
+run 013, is SLVT 8.8%, RVT 69.7% and LVT 21.5% of 66,083 cells, against at most 32% SLVT and at least 35% RVT.
 
 Test
 ----

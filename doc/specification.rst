@@ -439,5 +439,7 @@ Vt mix
 Synthesis maps LVT first (flip-flops and clock buffers), then RVT and SLVT. After the timing ECO has closed
 setup and hold, a recovery stage moves logic cells one step up (SLVT to LVT, LVT to RVT) wherever the setup slack
 around the cell exceeds 15 ps, in passes from 120 ps of slack down to 15 ps, with setup at SS and hold at SS, TT
-and FF timed after every pass; a pass that takes a worst slack under its floor goes back whole. SLVT must end at
-most 32% and RVT at least 35% of cells. The cells on the same-flow loop are the ones it must leave fast.
+and FF timed after every pass. A swapped cell goes back where a nearby pin's slew ends over 310 ps at SS (the
+Liberty's 320 ps less 3%), and a pass that takes a worst slack under its floor, or adds slew misses, goes back
+whole. SLVT must end at most 32% and RVT at least 35% of cells. The cells on the same-flow loop are the ones it
+must leave fast.

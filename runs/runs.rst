@@ -4,8 +4,9 @@ Runs
 One row for each flow run that decided something. Slack is in ps at SS for setup and FF for hold. Cells are
 placed cells without taps and fill. Each row names its record.
 
-Release 1.0 is run 011, the flow of commit 069b53f: ``make signoff`` on a clean clone gave SIGNOFF PASS, and
-``signoff run --release`` on the same layout SIGNOFF PASS with 28 checks passed (``runs/011_release.rst``).
+Release 1.1 is run 013, the flow of commit 93702a5: ``make signoff`` on a clean clone gave SIGNOFF PASS, and
+``signoff run --release`` on the same layout SIGNOFF PASS with 29 checks passed (``runs/013_release.rst``). Release 1.0 was run 011,
+the flow of commit 069b53f (``runs/011_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,27 @@ Release 1.0 is run 011, the flow of commit 069b53f: ``make signoff`` on a clean 
      - 63,539
      - 
      - 012_eco_cells
+   * - 013
+     - 93702a5 (started at 5809b79)
+     - 3
+     - release 1.1: every stage to GDS with recovery by slack, views, sign-off (SIGNOFF PASS), own scripts
+     - +6.4 (-51.1 before the ECO)
+     - 0.0
+     - +1.7
+     - 0
+     - 0
+     - 66,083 (sign-off count)
+     - 9,124.7 (sign-off)
+     - 013_release
+   * - 014
+     - 5809b79 with a second function-mode repair in the route stage (run 011's tree, 4 threads)
+     - 3
+     - ECO, outside the flow
+     - +5.2 (-43.1 before the ECO)
+     - 0.0
+     - +3.6
+     - 0
+     - 0
+     - 66,177
+     - 
+     - 014_route_rerepair

@@ -15,8 +15,8 @@ lalibela_cce,exceptions,8
 lalibela_cce,hold_slack_ns,0.001707
 lalibela_cce,max_delays_ns,1.25
 lalibela_cce,period_ns,1.25
-lalibela_cce,power_mw,45.5517
-lalibela_cce,setup_slack_ns,0.006413
+lalibela_cce,power_mw,45.5105
+lalibela_cce,setup_slack_ns,0.006419
 lalibela_cce,synth_cells,55936
 lalibela_cce,timed_endpoints,37160
 lalibela_cce,wire_length_um,484475

@@ -1,0 +1,37 @@
+Run 014: the function mode repaired again after the shift repair, a trial on run 011's tree
+==========================================================================================
+
+Run 011's route stage showed where the function mode loses its margins before detailed routing. After the
+function-mode repair on the global routes, setup at SS stood at +0.1 ps and hold at FF at +10.0 ps; the shift
+session's 259 hold buffers, their legalization and the new global routes took them to -34.3 ps and +3.9 ps on the
+same estimate, and detailed routing then left -51.1 ps and +1.7 ps, with setup closed by 983 swaps of the ECO.
+
+The trial added a second function-mode repair to ``flow/route.tcl``, after the shift repair and before detailed
+routing: ``repair_timing -setup`` and ``repair_timing -hold`` at the stage's margins, incremental global route and
+legalization. It ran on a copy of run 011's ``cts.odb`` (commit 5809b79 with the change, not committed) at four
+threads, four for detailed routing, so its detailed routes are not those of an eight-thread run.
+
+::
+
+   route: function mode after the shift repair, setup WNS -34.3 ps (ss), hold WNS 3.9 ps (ff)
+   route: function mode after its second repair, setup WNS -1.5 ps (ss), hold WNS 10.0 ps (ff)
+   route: 0 DRC markers after detailed route
+   route: setup WNS -43.1 ps TNS -486.4 ps (ss), hold WNS 1.2 ps TNS 0.0 ps (ff), hold WNS 19.7 ps (ss)
+   eco: after, 420 setup and 7 hold swaps, setup WNS 5.2 ps (ss), hold WNS 3.6 ps (ff)
+
+=====================================  ======================  ======================
+Figure                                 Run 011                 Run 014
+=====================================  ======================  ======================
+Setup at SS after detailed routing     -51.1 ps, TNS -1,563.8  -43.1 ps, TNS -486.4
+Hold at FF after detailed routing      +1.7 ps                 +1.2 ps
+Swaps in the ECO                       983 setup, 6 hold       420 setup, 7 hold
+Setup / hold (FF) after the ECO        +6.4 / +1.7 ps          +5.2 / +3.6 ps
+Cells                                  66,089                  66,177
+=====================================  ======================  ======================
+
+The second repair cut the setup TNS after routing by two thirds and the ECO's swaps by more than half, and the
+ECO then reached 3.6 ps of hold at FF, against 1.7 ps. The gap between the global-route estimate and the
+extraction (about 40 ps of setup and 9 ps of hold on the worst paths) is unchanged, so the ECO still closes
+setup. The run was stopped after the ECO, before the recovery stage and the sign-off, so it was not
+signed off and its shift-mode hold after the second repair was not timed. The change is not in the flow: adopting
+it means a new route stage and sign-off run at eight threads, which this session did not run.
