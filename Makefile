@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
 
 .PHONY: all synth floorplan pdn scan global_place place cts route recover eco finish views clock-report \
-        clock-report-cts correlate-rc power-report power-report-bad recover-shift vt-report scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-final \
+        clock-report-cts clock-report-bad correlate-rc power-report power-report-bad recover-shift recover-shift-bad vt-report vt-report-bad scan-shift scan-shift-bad ci-flow check-floorplan check-floorplan-bad check-floorplan-final \
         check-constraints check-constraints-bad image clean-flow bench xcheck signoff-function signoff-early signoff test FORCE
 
 all: views
@@ -149,6 +149,20 @@ clock-report-cts: $(BUILD)/cts.odb
 clock-report: $(BUILD)/final.odb
 	$(call clock_report,$<,$(BUILD)/final.spef,final)
 
+# Every own check must refuse a bad input for the reason that its case names, once a run.
+# A case edits the database in memory (tests/cases); the check's session sources it
+# after reading the database, and must fail with the case's expected line.
+define refuse
+	if $(2) > $(3) 2>&1; then echo "$(1): the bad input passed"; exit 1; fi; \
+	expected=$$(sed -n 's/^# expect: //p' $(4)); \
+	grep -q "^$$expected" $(3) || { echo "$(1): no \"$$expected\" line"; exit 1; }; \
+	echo "$(1): refused as expected"
+endef
+
+clock-report-bad: $(BUILD)/final.odb
+	@$(call refuse,clock-report-bad,FLOW_CHECK_EDIT=tests/cases/clock_bad.tcl FLOW_CORNER=ss FLOW_DB=$< \
+		FLOW_SPEF=$(BUILD)/final.spef $(OPENROAD) scripts/clock_report.tcl,$(BUILD)/clock_report_bad.log,tests/cases/clock_bad.tcl)
+
 # Estimate against extraction
 # The per-layer fit is written into the build folder: it is a measurement, and the
 # flow does not read it (run 009).
@@ -161,6 +175,10 @@ correlate-rc: $(BUILD)/route.odb
 vt-report: $(BUILD)/final.odb
 	@FLOW_DB=$< $(OPENROAD) scripts/vt_report.tcl > $(BUILD)/vt_report.log 2>&1; status=$$?; \
 		grep "^vt:" $(BUILD)/vt_report.log; test $$status -eq 0
+
+vt-report-bad: $(BUILD)/final.odb
+	@$(call refuse,vt-report-bad,FLOW_CHECK_EDIT=tests/cases/vt_bad.tcl FLOW_DB=$< $(OPENROAD) scripts/vt_report.tcl,\
+		$(BUILD)/vt_report_bad.log,tests/cases/vt_bad.tcl)
 
 # Scan shift simulation
 # The kit's combinational models are read at run time under each threshold voltage's
@@ -234,6 +252,10 @@ $(BUILD)/%_workload.saif: $(BUILD)/%.odb $(SCAN_DIR)/cells.v scripts/power_trace
 recover-shift: $(BUILD)/recover.odb $(SHIFT_LIB_DIR)/.unpacked
 	@FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_MODE=shift FLOW_DB=$< FLOW_SPEF=$(BUILD)/eco.spef $(OPENROAD) scripts/mode_slack.tcl \
 		> $(BUILD)/recover_shift.log 2>&1; status=$$?; grep "^slack:" $(BUILD)/recover_shift.log; test $$status -eq 0
+
+recover-shift-bad: $(BUILD)/recover.odb $(SHIFT_LIB_DIR)/.unpacked
+	@$(call refuse,recover-shift-bad,FLOW_CHECK_EDIT=tests/cases/hold_bad.tcl FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_MODE=shift \
+		FLOW_DB=$< FLOW_SPEF=$(BUILD)/eco.spef $(OPENROAD) scripts/mode_slack.tcl,$(BUILD)/recover_shift_bad.log,tests/cases/hold_bad.tcl)
 
 # Workload power at TT and the same-flow loop at SS, before the recovery stage (the ECO's
 # layout) and on the final layout. Recovery and fill change no signal net, so the final
@@ -399,7 +421,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) check-floorplan-final clock-report vt-report recover-shift scan-shift scan-shift-bad check-views check-views-bad xcheck || status=1; \
+	$(MAKE) check-floorplan-final clock-report clock-report-bad vt-report vt-report-bad recover-shift recover-shift-bad scan-shift scan-shift-bad check-views check-views-bad xcheck || status=1; \
 	exit $$status
 
 # The CI suite, as the README gives it

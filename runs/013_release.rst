@@ -121,5 +121,19 @@ the release clone's build folder, with the recorded figures in place::
    PASS  record       23 of 23 items passed
    SIGNOFF PASS lalibela_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+After the release, the own scripts that had no bad case got one, each an in-memory edit of the database under
+``tests/cases/``, and each was run on this layout (build of run 013, the flow unchanged)::
+
+   vt: FAIL SLVT 78.5% (at most 32%), RVT 0.0% (at least 35%), LVT 21.5% of 66083 cells
+   vt-report-bad: refused as expected
+   clock: FAIL core_clk ss insertion 882.8 ps (limit 350), earliest 586.2, mean 716.8, skew 296.5 ps (limit 80), 8812 sinks with 6 macro pins
+   clock: FAIL axi_clk ss insertion 781.1 ps (limit 420), earliest 704.1, mean 717.3, skew 77.0 ps (limit 80), 105 sinks with 0 macro pins
+   clock-report-bad: refused as expected
+   slack: shift setup WNS 4296.0 ps TNS 0.0 ps, hold WNS -10.2 ps TNS -284.8 ps (ff)
+   slack: FAIL shift hold at ff
+   recover-shift-bad: refused as expected
+
+``make signoff`` runs them from now on with the other own scripts.
+
 Not run on this layout: the cell-adding ECO of run 012 and the second function-mode repair of run 014, neither of
 which is part of the flow.

@@ -2,6 +2,9 @@
 source flow/open.tcl
 set corner $::env(FLOW_CORNER)
 read_db $::env(FLOW_DB)
+if {[info exists ::env(FLOW_CHECK_EDIT)] && $::env(FLOW_CHECK_EDIT) ne ""} {
+    source $::env(FLOW_CHECK_EDIT)
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl

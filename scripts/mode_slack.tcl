@@ -2,6 +2,9 @@
 set ::env(FLOW_CORNERS) "ss tt ff"
 source flow/open.tcl
 read_db $::env(FLOW_DB)
+if {[info exists ::env(FLOW_CHECK_EDIT)] && $::env(FLOW_CHECK_EDIT) ne ""} {
+    source $::env(FLOW_CHECK_EDIT)
+}
 set mode $::env(FLOW_MODE)
 if {$mode eq "func"} {
     set ::scan_enable_free 1

@@ -9,6 +9,9 @@ foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
 read_db $::env(FLOW_DB)
+if {[info exists ::env(FLOW_CHECK_EDIT)] && $::env(FLOW_CHECK_EDIT) ne ""} {
+    source $::env(FLOW_CHECK_EDIT)
+}
 
 set counts {L 0 R 0 SL 0}
 set unknown {}

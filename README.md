@@ -14,10 +14,12 @@ typical views only, so every timing, power and IR figure that touches them is an
 
 ## Release 1.1
 
-Version 1.1 is the flow of commit 93702a5, built and signed off in run 013. The commits after it change records and
-documents only. Release 1.1 adds leakage recovery by slack to release 1.0 (run 011, commit 069b53f): after the
-timing ECO, the recovery stage moves logic cells to higher threshold voltages wherever the setup slack around them
-exceeds 15 ps, with setup, hold and slew judged after every pass. Every stage before it gives run 011's results.
+Version 1.1 is the flow of commit 93702a5, built and signed off in run 013. The commits after it change records,
+documents and the own scripts' bad cases (an edit hook in three scripts, their cases and make targets), none of
+which touches a flow stage. Release 1.1 adds leakage recovery by slack to release 1.0 (run 011, commit 069b53f):
+after the timing ECO, the recovery stage moves logic cells to higher threshold voltages wherever the setup slack
+around them exceeds 15 ps, with setup, hold and slew judged after every pass. Every stage before it gives run
+011's results.
 
 Run 013 was started on a clean clone with an empty build folder at commit 5809b79. Its first sign-off failed
 `electrical`: the recovery, judged by slack alone, had left 57 pins up to 4.6% over the 320 ps slew limit at SS.
@@ -30,6 +32,7 @@ and recovery, finish, views, sign-off and own scripts ran again (`runs/013_relea
 | `signoff run signoff/lalibela_cce.toml -j 12 --record` (inside `make signoff`) | SIGNOFF PASS, 27 passed |
 | `signoff run signoff/lalibela_cce.toml --release -j 8`, same layout | SIGNOFF PASS, 29 passed (`lock` compared the locked limits and passed; `record` compared with the recorded figures and passed) |
 | `check-floorplan-final`, `clock-report` (SS, FF), `vt-report`, `recover-shift`, `scan-shift`, `scan-shift-bad`, `check-views`, `check-views-bad`, `xcheck` | all PASS; the broken chain, the bad views and the four-state fault case refused as expected |
+| `clock-report-bad`, `vt-report-bad`, `recover-shift-bad` (added after the release, run on its layout) | the weak clock tree, the SLVT-heavy mix and the fast hold buffers refused as expected |
 | `power-report`, `power-report-bad` | workload power and loop slack before and after recovery; the partial activity refused as expected |
 
 The `lock` check reads "not applicable" in the release clone, which lies outside the project's workspace, since the
