@@ -32,6 +32,22 @@ Cells                                  66,089                  66,177
 The second repair cut the setup TNS after routing by two thirds and the ECO's swaps by more than half, and the
 ECO then reached 3.6 ps of hold at FF, against 1.7 ps. The gap between the global-route estimate and the
 extraction (about 40 ps of setup and 9 ps of hold on the worst paths) is unchanged, so the ECO still closes
-setup. The run was stopped after the ECO, before the recovery stage and the sign-off, so it was not
-signed off and its shift-mode hold after the second repair was not timed. The change is not in the flow: adopting
-it means a new route stage and sign-off run at eight threads, which this session did not run.
+setup. The run then went on from its ECO database with the recovery stage of commit 93702a5, finish, views and
+``make signoff`` (sign-off at four jobs), in a build folder that held only the tree stage's database and what
+followed it::
+
+   recover: setup WNS 5.2 ps TNS 0.0 ps (ss), hold WNS 3.6 ps TNS 0.0 ps (ff), hold WNS 24.8 ps (ss)
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   FAIL  record       21 of 22 items passed
+   SIGNOFF FAIL lalibela_cce (not signed off): 24 passed; failed: gatesim, size, equiv, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``gatesim``, ``size`` and ``equiv`` failed because the folder had no synthesized netlist (``files.synth: there is
+no file build/flow/synth.v``), and ``record`` because the layout is not the recorded one; none of the four judged
+this layout. The sign-off's slack check passed every mode and corner: setup +5.2 ps at SS, hold +3.6 ps at FF and
++14.5 ps at TT in both modes, +29.7 ps at SS; clock pin slew 36.8 ps, power 45.51 mW, IR drop 1.77%, 66,171
+cells. The own scripts' part of ``make signoff`` was stopped, because its inner make, which did not inherit the
+outer one's ``-o`` for the tree database, began to rebuild the stages before it.
+
+The change is not in the released flow: it needs the route stage at eight threads, a clean build and a sign-off
+run. It is kept on the branch ``route-rerepair`` (commit 90ee4c5).
