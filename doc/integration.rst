@@ -104,6 +104,12 @@ Liberty in which the gate's falling arc drops its enable condition (``scripts/sh
 register is clocked in the shift files as in sign-off. A top level that times the shift mode with the kit's
 Liberty needs the same copies.
 
+Hold inside the block is thin at FF: +1.7 ps in both modes on run 013 (lane 2's result register into its timer
+SRAM's write data, whose hold time is 50 ps), +14.8 ps at TT and +29.6 ps at SS. A top level that times the two
+instances flat, with its own extraction around them, may read hold inside the block a few ps worse than the block
+alone, so its flat run must include the block's internal paths at FF rather than rely on the timing models, which
+carry only the port arcs.
+
 ``make check-views`` reads the set back. The abstract is read in OpenROAD with the kit's technology LEF, and each
 pin must lie on the edge and layer that the floorplan names. Each timing model is read in OpenSTA against the
 netlist's ports. The netlist, SPEF and constraints of each mode and corner are timed in a fresh OpenSTA session
