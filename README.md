@@ -114,9 +114,10 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   short of the extraction on a fresh route after repair; run 009 found the per-layer resistance and
   capacitance already in agreement and the gap in single sink delays of long buffer nets.
 - Leakage recovery gains little: standard-cell leakage falls by 5.2%, and the SRAMs' 0.773 mW (typical views
-  only) is most of the block's leakage. Most LVT and SLVT cells left lie on paths with less than 15 ps of setup
-  slack at SS, and the stage puts back cells that took each other's slack on shared paths (4,840 in its third
-  pass) rather than choosing among them.
+  only) is most of the block's leakage. The flip-flops (8,911, all LVT) and the clock tree's cells keep their
+  threshold voltage by design, and a cell put back after its pass is not tried again: 8,452 went back in run 013,
+  most in the third and fourth passes (4,840 and 2,350), because cells swapped together on one path took each
+  other's slack. A recovery that chose among the cells of a shared path would keep more.
 - The route stage's shift-mode session reads the constraints before the parasitics, so the port register that
   the constraints' helper chooses can differ from the sign-off's (run 012). The shift repair's 10 ps margin
   covered it in runs 011 and 013.
