@@ -192,6 +192,7 @@ result macro_halo [expr {[llength $intruders] == 0}] \
     "[llength $intruders] $judged inside a $macro_halo um halo [lrange $intruders 0 4]"
 
 # Pins
+source scripts/pin_sides.tcl
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 set macro_left [expr {$core_left + $lane_start_x - $macro_halo}]
@@ -212,29 +213,8 @@ foreach bterm [$block getBTerms] {
     set boxes [[lindex $pins 0] getBoxes]
     set box [lindex $boxes 0]
     set layer [[$box getTechLayer] getName]
-    set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
-    set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
-    if {$x < 0.5} {
-        set side left
-    } elseif {$x > $die_width - 0.5} {
-        set side right
-    } elseif {$y < 0.5} {
-        set side bottom
-    } elseif {$y > $die_height - 0.5} {
-        set side top
-    } else {
-        set side inside
-    }
-    switch -glob -- $name {
-        event_* {set expected left}
-        upd_* {set expected right}
-        s_axi_* {set expected top}
-        clk - rst_n - axi_phase {set expected top}
-        scan_en - test_mode - scan_in* {set expected bottom}
-        scan_out* {set expected bottom}
-        default {set expected unknown}
-    }
-    set placed_well [expr {$side eq $expected}]
+    lassign [box_side $box $die_width $die_height] side x y
+    set placed_well [expr {$side eq [expected_side $name]}]
     if {$name in {clk rst_n axi_phase} && abs($x - $die_width / 2) > 10} {
         set placed_well 0
     }

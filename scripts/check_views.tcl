@@ -83,8 +83,10 @@ if {$check eq "abstract"} {
     result abstract_supply [expr {[join $supply_text "; "] eq "VDD M8 M9; VSS M8 M9"}] [join $supply_text "; "]
 
     # Pin edges
-    # The same sides and layers as the floorplan check. On the abstract the macros are not
-    # seen, so the scan pins are held to the west and east halves of the south edge.
+    # The same sides and layers as the floorplan check (scripts/pin_sides.tcl). On the
+    # abstract the macros are not seen, so the scan pins are held to the west and east
+    # halves of the south edge.
+    source scripts/pin_sides.tcl
     set side_errors {}
     set layer_errors {}
     dict for {name mterm} $found {
@@ -99,27 +101,8 @@ if {$check eq "abstract"} {
             continue
         }
         set box [lindex $boxes 0]
-        set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
-        set y [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2}]
-        if {$x < 0.5} {
-            set side left
-        } elseif {$x > $width - 0.5} {
-            set side right
-        } elseif {$y < 0.5} {
-            set side bottom
-        } elseif {$y > $height - 0.5} {
-            set side top
-        } else {
-            set side inside
-        }
-        switch -glob -- $name {
-            event_* {set expected_side left}
-            upd_* {set expected_side right}
-            s_axi_* - clk - rst_n - axi_phase {set expected_side top}
-            scan_en - test_mode - scan_in* - scan_out* {set expected_side bottom}
-            default {set expected_side unknown}
-        }
-        set placed_well [expr {$side eq $expected_side}]
+        lassign [box_side $box $width $height] side x y
+        set placed_well [expr {$side eq [expected_side $name]}]
         if {$name in {clk rst_n axi_phase} && abs($x - $width / 2) > 10} {
             set placed_well 0
         }
