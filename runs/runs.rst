@@ -239,3 +239,15 @@ the flow of commit 069b53f (``runs/011_release.rst``).
      - 66,177
      - 
      - 014_route_rerepair
+   * - 015
+     - 90ee4c5 (branch route-rerepair; run 013's build up to the tree)
+     - 3
+     - candidate: route with a second function-mode repair to GDS, sign-off (SIGNOFF PASS), own scripts
+     - +5.2 (-43.1 before the ECO)
+     - 0.0
+     - +3.6
+     - 0
+     - 0
+     - 66,171 (sign-off count)
+     - 9,132.2 (sign-off)
+     - 015_route_rerepair_candidate

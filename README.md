@@ -103,9 +103,9 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   legalization and the new global routes took setup at SS from +0.1 to -34.3 ps and hold at FF from 10.0 to 3.9 ps
   on the same estimate (run 011, again in run 013). A second function-mode repair after the shift repair (run 014,
   a trial at four threads from run 011's tree) cut the setup TNS after routing from -1,563.8 to -486.4 ps, the ECO's
-  swaps from 983 to 420, and left 3.6 ps of hold at FF after the ECO; the sign-off's slack check passed on it
-  (setup +5.2 ps, hold +3.6 ps at FF in both modes), but it has had no full sign-off or eight-thread run, and it
-  is not in the released flow (branch `route-rerepair`).
+  swaps from 983 to 420, and left 3.6 ps of hold at FF after the ECO. At eight threads on branch
+  `route-rerepair` (run 015, run 013's build up to the tree) it gave the same figures and SIGNOFF PASS (28 passed),
+  hold +3.6 ps at FF in both modes and setup +5.2 ps; it is not released, since no clean run has built it.
 - An ECO stage that inserts hold buffers and resizes drivers on the routed database was built and run on run
   008d (run 012). It routed its changes with 0 markers, took hold at FF from -13.4 to -3.9 ps and cleared the slew
   misses, but took 52 minutes and left one miss, so it is not part of the flow. Its causes of RSZ-0074 and
