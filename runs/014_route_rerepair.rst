@@ -49,5 +49,6 @@ this layout. The sign-off's slack check passed every mode and corner: setup +5.2
 cells. The own scripts' part of ``make signoff`` was stopped, because its inner make, which did not inherit the
 outer one's ``-o`` for the tree database, began to rebuild the stages before it.
 
-The change is not in the released flow. It is kept on the branch ``route-rerepair`` (commit 90ee4c5), and run 015
-ran it at eight threads with a full sign-off; a release still needs a clean build.
+The change is not in the released flow. It was kept on a local branch, ``route-rerepair`` (commit 90ee4c5), which
+never reached main, so that commit is not in the repository; run 015 ran it at eight threads with a full sign-off.
+The change was written again on main for release 1.2.

@@ -1,8 +1,8 @@
 Run 015: the second function-mode repair at eight threads, a candidate for the next release
 ==========================================================================================
 
-Run 014's change (a second function-mode repair in the route stage, after the shift repair) was committed on the
-branch ``route-rerepair`` as 90ee4c5, on top of the release 1.1 records, and run with ``make signoff THREADS=8``
+Run 014's change (a second function-mode repair in the route stage, after the shift repair) was committed on a
+local branch, ``route-rerepair``, as 90ee4c5, on top of the release 1.1 records, and run with ``make signoff THREADS=8``
 in a clone whose build folder was a copy of run 013's. Synthesis to the tree stage kept run 013's results, since
 their inputs are the same; the route stage and every stage after it ran again. It is not a release: the build
 folder was not empty, and main's flow is still release 1.1's.
@@ -39,3 +39,7 @@ shift, views), and every bad case was refused (make exit status 0).
 
 To release it, the next run merges the branch and runs ``make signoff`` on a clean clone with an empty build
 folder, then ``signoff run --release``.
+
+Commit 90ee4c5 did not land: it was on a branch that never reached main, and it is not in the repository. The same
+change was written again on main for release 1.2 (``flow/route.tcl``, "Function mode repaired again"), where runs
+016 to 018 judge it.

@@ -240,7 +240,7 @@ the flow of commit 069b53f (``runs/011_release.rst``).
      - 
      - 014_route_rerepair
    * - 015
-     - 90ee4c5 (branch route-rerepair; run 013's build up to the tree)
+     - 90ee4c5 (a local branch that did not land; run 013's build up to the tree)
      - 3
      - candidate: route with a second function-mode repair to GDS, sign-off (SIGNOFF PASS), own scripts
      - +5.2 (-43.1 before the ECO)

@@ -12,6 +12,17 @@ SIGNOFF PASS: 27 checks passed, none open, with `lock`, `frozen`, `antenna`, `re
 `record` not applicable (see "Release 1.1"). The project's own scripts passed on the same layout. The SRAMs have
 typical views only, so every timing, power and IR figure that touches them is an estimate.
 
+**Release 1.1 did not rebuild to SIGNOFF PASS.** A fresh checkout of commit 8154f0b (release 1.1's flow) with an
+empty build folder, built by `make signoff THREADS=8` on another machine of the same kind, gave run 011's figures up
+to the tree stage and then routed differently: setup -61.3 ps (TNS -1,569.0) and hold -0.8 ps at FF after
+routing, against -51.1 ps and +1.7 ps, and after the ECO setup +8.0 ps and hold -0.8 ps at FF. Its sign-off gave
+SIGNOFF FAIL (27 passed, failed `slack` and `electrical`): `hold/func/FF` -0.8 ps on 2 of 18,464 endpoints
+(`u_profiles.g_profile[2].g_word[1].shadow[12]_reg/QN` to `g_lane[0].u_lane.profile_table[1484]_reg/D`),
+`recover-shift` failed on the same miss, and 22 pins stood over the 0.32 ns slew limit at SS (worst `place12558/A`,
+0.3285 ns); `core_clk` read 329.0 ps of insertion and 74.4 ps of skew at SS (release 1.1: 314.3 and 66.7). Release
+1.1 is therefore signed off only on the one build that made it (run 013): the margins that it kept (hold 1.7 ps,
+slew 2.6%, skew 13 ps) are smaller than the spread between two builds.
+
 ## Release 1.1
 
 Version 1.1 is the flow of commit 93702a5, built and signed off in run 013. The commits after it change records,
