@@ -56,7 +56,8 @@
       "+test=registers",
       "+test=races",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_port"
+      "+test=reset_port",
+      "+test=tick_zero"
     ]
   },
   "spec": "doc/specification.rst",

@@ -187,7 +187,7 @@ its cause.
      - low
      - A period of zero is always due, and a deadline due when time stops may wait for an idle slot
      - The specification now states both behaviours, and the lateness bound holds while time runs
-     - Not covered by a directed test
+     - ``tick_zero``
 
 Checked and found sound by the first review: the read and write slot schedule and the single forwarding source,
 the latency of 7 or 8 cycles, the ``axi_clk`` waveform and ``axi_phase``, timed paths between the two clocks, scan

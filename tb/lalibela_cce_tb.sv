@@ -355,6 +355,11 @@ module lalibela_cce_tb;
   bit expect_event_ready_high = 1'b0;
   logic [63:0] last_update_word = 64'd0;
 
+  // Timer updates per flow, and the order of a lane's timer updates while time stands still
+  int flow_timer_updates [FLOWS];
+  bit timer_order_check = 1'b0;
+  int timer_order [MAX_LANES][$];
+
   // After a commit under a long stall, each lane's first 4 updates were surely issued before the commit edge (its
   // output queue) and the next 2 may have been (the merge's output register and skid buffer). The rest were not.
   localparam int QUEUE_ENTRIES = 4;
@@ -464,6 +469,7 @@ module lalibela_cce_tb;
       pending[f].delete();
       increase_due_since[f] = NEVER;
       decay_due_since[f] = NEVER;
+      flow_timer_updates[f] = 0;
     end
     for (int p = 0; p < PROFILES; p++) begin
       shadow_words[p] = profile_reset_words();
@@ -855,6 +861,8 @@ module lalibela_cce_tb;
 
     if (cause == TYPE_TIMER) begin
       total_timers++;
+      flow_timer_updates[flow]++;
+      if (timer_order_check) timer_order[lane].push_back(flow);
       check_timer_update(flow, word, present);
       return;
     end
@@ -2307,6 +2315,182 @@ module lalibela_cce_tb;
     for (int a = ADDR_ACCEPTED; a <= ADDR_TIMERS; a += 4) reg_check(12'(a));
   endtask
 
+  // Time stopped by TICK = 0, with profiles whose periods are zero
+  // A zero period is due whenever the scanner reads it, so such a flow fires at every visit, once per walk and in the
+  // walk's entry order. A nonzero period never comes due until time runs again.
+  int visit_flows [MAX_LANES][$];
+  int visit_position [FLOWS];
+  int still_flows [$];
+  int still_period = 0;
+
+  task automatic check_visits(input int window);
+    int start_count [FLOWS];
+    int minimum;
+    int maximum;
+    for (int l = 0; l < MAX_LANES; l++) timer_order[l].delete();
+    for (int f = 0; f < FLOWS; f++) start_count[f] = flow_timer_updates[f];
+    timer_order_check = 1'b1;
+    wait_cycles(window);
+    timer_order_check = 1'b0;
+    reg_check(ADDR_TIME);
+
+    for (int l = 0; l < lanes; l++) begin
+      int count;
+      int low;
+      int high;
+      int visits;
+
+      // Each walk reads 256 entries, at most one per read slot, and an idle lane gives every read slot to its
+      // scanner except those in which a pending timer event issues
+      visits = visit_flows[l].size();
+      maximum = window / 512 + 1;
+      minimum = window / (2 * (256 + visits)) - 1;
+      low = 1 << 30;
+      high = 0;
+      foreach (visit_flows[l][i]) begin
+        count = flow_timer_updates[visit_flows[l][i]] - start_count[visit_flows[l][i]];
+        if (count < low) low = count;
+        if (count > high) high = count;
+        if (count < minimum || count > maximum) begin
+          fail($sformatf("lane %0d flow %0d with a zero period fired %0d times in %0d cycles with TICK = 0, expected %0d to %0d",
+                         l, visit_flows[l][i], count, window, minimum, maximum));
+        end
+      end
+      $display("tick_zero: lane %0d, %0d zero-period flows, %0d to %0d timer updates each in %0d cycles (%0d to %0d allowed)",
+               l, visits, low, high, window, minimum, maximum);
+
+      // Walk order
+      for (int i = 1; i < timer_order[l].size(); i++) begin
+        int previous;
+        int expected;
+        previous = timer_order[l][i - 1];
+        if (visit_position[previous] < 0 || visit_position[timer_order[l][i]] < 0) continue;
+        expected = visit_flows[l][(visit_position[previous] + 1) % visits];
+        if (timer_order[l][i] != expected) begin
+          fail($sformatf("lane %0d: timer update of flow %0d followed flow %0d, expected flow %0d, the next zero-period entry of the walk",
+                         l, timer_order[l][i], previous, expected));
+        end
+      end
+    end
+    foreach (still_flows[i]) begin
+      if (flow_timer_updates[still_flows[i]] != 0) begin
+        fail($sformatf("flow %0d on a period of %0d ticks fired %0d times with TICK = 0", still_flows[i],
+                       still_period, flow_timer_updates[still_flows[i]]));
+      end
+    end
+  endtask
+
+  task automatic test_tick_zero();
+    logic [255:0] words;
+    profile_t reset_fields;
+    longint stopped_time;
+    longint overload_start;
+    longint overload_accepted;
+    int entry;
+    power_up();
+    sink_mode = SINK_ALWAYS;
+    set_tick(0);
+    stopped_time = time_anchor_value;
+    reset_fields = profile_fields(profile_reset_words());
+    still_period = int'(reset_fields.increase_period);
+
+    // Increase period zero, decay period zero, or both
+    words = make_profile(24'h1000, 24'hC3_5000, 4'd4, 16'h0A00, 16'h0100, 24'h100, 24'h10_0000, 24'h2_0000, 8'h40,
+                         20'd4000, 10'h200, 16'd0, 16'd0);
+    write_profile(1, words);
+    words[7*32 +: 32] = {16'd100, 16'd0};
+    write_profile(2, words);
+    words[7*32 +: 32] = {16'd0, 16'd100};
+    write_profile(3, words);
+    commit_profiles(8'h0E);
+
+    // Six zero-period flows and four on the reset profile in every lane, at entries 7 to 232
+    for (int f = 0; f < FLOWS; f++) begin
+      flow_profile[f] = 3'd0;
+      visit_position[f] = -1;
+    end
+    still_flows.delete();
+    for (int l = 0; l < lanes; l++) begin
+      visit_flows[l].delete();
+      for (int k = 0; k < 10; k++) begin
+        int flow;
+        flow = flow_of(l, 7 + 25 * k, lanes);
+        if (k < 6) begin
+          flow_profile[flow] = 3'(1 + k % 3);
+          visit_position[flow] = visit_flows[l].size();
+          visit_flows[l].push_back(flow);
+        end else begin
+          still_flows.push_back(flow);
+        end
+      end
+    end
+
+    // Three CNPs and an ACK or RTT sample each, so that the increase steps and decays have a rate and alpha to work on
+    source_rate = 1.0;
+    for (int round = 0; round < 4; round++) begin
+      for (int l = 0; l < lanes; l++) begin
+        for (int k = 0; k < 10; k++) begin
+          int flow;
+          flow = flow_of(l, 7 + 25 * k, lanes);
+          push_event(make_event((round < 3) ? TYPE_CNP : random_kind(50, 0), flow_profile[flow], flow));
+        end
+      end
+    end
+    wait_idle();
+    check_visits(8000);
+
+    // A CNP on every zero-period flow shows alpha after its decays
+    foreach (visit_flows[l]) begin
+      foreach (visit_flows[l][i]) push_event(make_event(TYPE_CNP, flow_profile[visit_flows[l][i]], visit_flows[l][i]));
+    end
+    wait_idle();
+
+    // Lane 0 fed beyond its rate: with time stopped no slot is forced, even with due words in the lane, so it takes
+    // one event every two cycles. Consecutive events never share an entry, so none forwards its timer word.
+    entry = 0;
+    overload_start = 0;
+    for (int i = 0; i < 2000; i++) begin
+      if (source_queue.size() < 4) begin
+        int flow;
+        entry = (entry + 1 + int'(random_below(200))) % 256;
+        flow = flow_of(0, entry, lanes);
+        push_event(make_event(random_kind(50, 15), flow_profile[flow], flow));
+      end
+      if (i == 200) overload_start = total_accepted;
+      @(posedge clk);
+    end
+    overload_accepted = total_accepted - overload_start;
+    $display("tick_zero: lane 0 took %0d events in 1800 cycles with due words waiting, expected 900", overload_accepted);
+    if (overload_accepted < 898 || overload_accepted > 902) begin
+      fail($sformatf("lane 0 took %0d events in 1800 cycles with TICK = 0 and due words in the lane, expected 900",
+                     overload_accepted));
+    end
+    source_queue.delete();
+    wait_idle();
+
+    // The waiting words fire once the lane is idle
+    check_visits(6000);
+
+    $display("tick_zero: %0d timer updates checked with TICK = 0, %0d with a known time", timer_updates_checked,
+             timer_updates_with_time);
+    if (timer_updates_with_time != timer_updates_checked) fail("timer update with TICK = 0 checked without a known time");
+
+    // Time runs on from where it stood, and the reset profile's deadlines come due
+    set_tick(8);
+    if (time_anchor_value < stopped_time || time_anchor_value > stopped_time + (cycle - last_tick_write_cycle) / 8 + 1) begin
+      fail($sformatf("TIME %0d after TICK = 8, stood at %0d while TICK = 0", time_anchor_value, stopped_time));
+    end
+    wait_cycles(still_period * 8 + LATENESS_BOUND + 500);
+    foreach (still_flows[i]) begin
+      if (flow_timer_updates[still_flows[i]] == 0) begin
+        fail($sformatf("flow %0d on a period of %0d ticks did not fire after time ran again", still_flows[i],
+                       still_period));
+      end
+    end
+    reg_check(ADDR_TIME);
+    for (int a = ADDR_ACCEPTED; a <= ADDR_TIMERS; a += 4) reg_check(12'(a));
+  endtask
+
   // Profile rewritten and committed while in use
   task automatic test_commit();
     logic [255:0] words;
@@ -2985,6 +3169,7 @@ module lalibela_cce_tb;
       "timers_spread": test_timers(1'b0);
       "timers_lane": test_timers(1'b1);
       "wrap": test_wrap();
+      "tick_zero": test_tick_zero();
       "commit": test_commit();
       "stalls": test_stalls();
       "registers": test_registers();

@@ -9,7 +9,7 @@ MODEL_FILES := $(wildcard tb/models/*.sv)
 BENCH_FILES := tb/cce_model_pkg.sv tb/lalibela_cce_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/obj/Vlalibela_cce_tb
 
-BENCH_RUNS := workload laws timers_spread timers_lane wrap commit stalls registers races reset_core reset_port
+BENCH_RUNS := workload laws timers_spread timers_lane wrap tick_zero commit stalls registers races reset_core reset_port
 
 # A random start state for the reset run
 RUN_ARGS_reset_core := +verilator+rand+reset+2 +verilator+seed+7
@@ -47,7 +47,7 @@ clean-bench:
 
 # Port-level faults that the bench must catch: fault, then the run that should fail
 FAULT_CASES := RATE:laws LOST_UPDATE:workload LOST_TIMER:timers_spread READ:registers READY:registers \
-  REPEAT:stalls VALID_EARLY:reset_port READY_EARLY:reset_port
+  REPEAT:stalls VALID_EARLY:reset_port READY_EARLY:reset_port TICK_ZERO:tick_zero
 
 .PHONY: bench-faults
 bench-faults:

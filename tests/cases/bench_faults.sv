@@ -37,6 +37,7 @@ module lalibela_cce (
   logic core_upd_ready;
   logic [63:0] core_upd_data;
   logic [31:0] core_rdata;
+  logic [31:0] core_wdata;
   logic core_arready;
   logic core_awready;
   logic core_wready;
@@ -59,7 +60,7 @@ module lalibela_cce (
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(core_awready),
-    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wdata(core_wdata),
     .s_axi_wstrb(s_axi_wstrb),
     .s_axi_wvalid(s_axi_wvalid),
     .s_axi_wready(core_wready),
@@ -137,6 +138,13 @@ module lalibela_cce (
   assign s_axi_arready = core_arready && !s_axi_awvalid;
 `else
   assign s_axi_arready = core_arready;
+`endif
+
+  // A write of 0 to TICK reaches the core as 1, so time keeps running
+`ifdef FAULT_TICK_ZERO
+  assign core_wdata = (s_axi_awaddr[11:2] == cce_pkg::ADDR_TICK[11:2] && s_axi_wdata[15:0] == 16'd0) ? 32'd1 : s_axi_wdata;
+`else
+  assign core_wdata = s_axi_wdata;
 `endif
 
 `ifdef FAULT_READ
