@@ -112,9 +112,21 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Timing ECO, then leakage recovery by slack on the closed layout
+# The shift-mode hold repair runs first, in a session of its own, then the function-mode
+# swaps and repairs, the route of the changed nets, and the shift mode again on the ECO's
+# extraction. A route that stops on DRT-1231 writes its nets to eco_reroute.txt, and the
+# route session runs once more with their wires removed.
+ECO_CORNERS := ss tt ff
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
-	$(call stage,eco,$< flow/eco.tcl flow/routing.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/eco.tcl)
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(SHIFT_LIB_DIR)/.unpacked FORCE
+	$(call stage,eco,$< flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/routing.tcl flow/report.tcl \
+		constraints/func.sdc constraints/shift.sdc scripts/shift_liberty.sed $(FLOW_COMMON),\
+		{ rm -f $(BUILD)/eco_reroute.txt && \
+		  FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_CORNERS="tt ff" $(OPENROAD) flow/eco_shift.tcl && \
+		  FLOW_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco.tcl && \
+		  { FLOW_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco_route.tcl || \
+		    { test -s $(BUILD)/eco_reroute.txt && FLOW_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco_route.tcl; }; } && \
+		  FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_CORNERS="tt ff" ECO_SHIFT_CHECK=1 $(OPENROAD) flow/eco_shift.tcl; })
 
 recover: $(BUILD)/recover.odb
 $(BUILD)/recover.odb: $(BUILD)/eco.odb FORCE
@@ -280,7 +292,7 @@ power-report-bad: $(BUILD)/final.odb $(BUILD)/final_workload.saif
 # Each corner has sessions of its own: one for each mode's constraints, resolved on the
 # final layout, then one for the timing model, read from the resolved functional
 # constraints without their driving cells.
-.PHONY: check-views check-views-bad
+.PHONY: check-views check-views-bad flat-timing flat-timing-bad
 VIEWS := build/views
 VIEW_CORNERS := ss tt ff
 views: $(BUILD)/final.gds $(SHIFT_LIB_DIR)/.unpacked
@@ -341,6 +353,39 @@ check-views-bad: $(SHIFT_LIB_DIR)/.unpacked
 		cat $(BUILD)/check_views_bad_*.log | grep -q "^check: FAIL $$reason" || { echo "check-views-bad: no $$reason failure"; exit 1; }; \
 	done; \
 	echo "check-views-bad: refused as expected"
+
+# Flat timing: two instances of the delivered netlist under a generated top, timed in one
+# OpenSTA session for each mode and corner after the block alone on the same files
+FLAT_OUT := $(BUILD)/flat_timing
+define flat_timing
+	failed=""; rm -rf $(2) && mkdir -p $(2); \
+	for mode in $(4); do for corner in $(3); do \
+		library_dir=$(BUILD)/lib; if [ $$mode = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
+		for view in block top; do \
+			log=$(2)/$${view}_$${mode}_$$corner.log; \
+			FLOW_LIB_DIR=$$library_dir FLOW_VIEWS=$(1) FLOW_FLAT_OUT=$(2) FLOW_FLAT_VIEW=$$view FLOW_MODE=$$mode \
+				FLOW_CORNER=$$corner $(STA) -threads $(THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
+			status=$$?; grep "^flat:" $$log | grep -v "not carried:"; \
+			lines=$$(grep -cE "^flat: $$mode $$corner (setup|hold) u_cce[01] " $$log); \
+			if [ $$status -ne 0 ] || ! grep -q "^flat: $$mode $$corner $$view 0 failures" $$log \
+				|| { [ $$view = top ] && [ $$lines -ne 4 ]; }; then failed="$$failed $${view}_$${mode}_$$corner"; fi; \
+		done; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "flat: FAIL at$$failed"; false; else echo "flat: 0 failures"; fi
+endef
+
+flat-timing: $(SHIFT_LIB_DIR)/.unpacked
+	@$(call flat_timing,$(VIEWS),$(FLAT_OUT),$(VIEW_CORNERS),func shift)
+
+# The second instance read without its parasitics must be refused (tests/cases/flat_bad.tcl).
+flat-timing-bad: $(SHIFT_LIB_DIR)/.unpacked
+	@rm -rf $(FLAT_OUT)_bad && mkdir -p $(FLAT_OUT)_bad
+	@FLOW_LIB_DIR=$(BUILD)/lib FLOW_VIEWS=$(VIEWS) FLOW_FLAT_OUT=$(FLAT_OUT)_bad FLOW_FLAT_VIEW=block FLOW_MODE=func \
+		FLOW_CORNER=ff $(STA) -threads $(THREADS) scripts/flat_timing.tcl > $(FLAT_OUT)_bad/block.log 2>&1 \
+		|| { tail -5 $(FLAT_OUT)_bad/block.log; exit 1; }
+	@$(call refuse,flat-timing-bad,FLOW_CHECK_EDIT=tests/cases/flat_bad.tcl FLOW_LIB_DIR=$(BUILD)/lib FLOW_VIEWS=$(VIEWS) \
+		FLOW_FLAT_OUT=$(FLAT_OUT)_bad FLOW_FLAT_VIEW=top FLOW_MODE=func FLOW_CORNER=ff $(STA) -threads $(THREADS) \
+		scripts/flat_timing.tcl,$(FLAT_OUT)_bad/top.log,tests/cases/flat_bad.tcl)
 
 # Checks
 # The constraint check reads one mode's SDC on the placed design and fails on any
@@ -421,7 +466,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) check-floorplan-final clock-report clock-report-bad vt-report vt-report-bad recover-shift recover-shift-bad scan-shift scan-shift-bad check-views check-views-bad xcheck || status=1; \
+	$(MAKE) check-floorplan-final clock-report clock-report-bad vt-report vt-report-bad recover-shift recover-shift-bad scan-shift scan-shift-bad check-views check-views-bad flat-timing flat-timing-bad xcheck || status=1; \
 	exit $$status
 
 # The CI suite, as the README gives it

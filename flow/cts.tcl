@@ -486,6 +486,68 @@ foreach pass {1 2 3} {
     puts [format "cts: padding pass %d, %d heads to %.1f ps at SS, %d buffers at %.1f ps each, worst head %.1f ps off" \
         $pass [llength $heads] $target [llength $padded] $stage_delay $worst]
 }
+
+# Early leaves padded
+# Heads are balanced by their branch's mean, but the leaves below one gate still spread:
+# lane 1's issue leaves were 20 ps ahead of the mean at SS, and set the skew of 66.6 ps
+# on the tree and 66.7 ps after routing (run 013), while a rebuild's routing moved the
+# latest sink 15 ps later (74.4 ps). A leaf buffer whose flops are clocked more than
+# three quarters of a chain buffer ahead of the mean of all flops takes chain buffers at
+# its input, which raises the earliest sinks and leaves the latest and the insertion
+# delay as they were. Macro leaves keep their place, since the SRAMs' read paths are
+# the tightest.
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+proc leaf_means {} {
+    global root_net
+    set leaves {}
+    set total 0.0
+    set count 0
+    foreach net [clock_tree_nets $root_net {^(BUF|INV|ICG)}] {
+        set sinks [leaf_sinks $net]
+        set driver [$net getFirstOutput]
+        if {[llength $sinks] == 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set leaf_total 0.0
+        set macro 0
+        foreach iterm $sinks {
+            set leaf_total [expr {$leaf_total + [pin_arrival $iterm]}]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro 1
+            }
+        }
+        set total [expr {$total + $leaf_total}]
+        incr count [llength $sinks]
+        if {!$macro} {
+            lappend leaves [list [$driver getInst] [expr {$leaf_total / [llength $sinks]}]]
+        }
+    }
+    return [list [expr {$total / $count}] $leaves]
+}
+set leaf_target [lindex [leaf_means] 0]
+foreach pass {1 2} {
+    set padded {}
+    foreach leaf [lindex [leaf_means] 1] {
+        lassign $leaf buffer leaf_mean
+        if {$leaf_target - $leaf_mean > 0.75 * $stage_delay} {
+            set padded [concat $padded [pad_head $buffer $leaf_target $stage_delay 1]]
+        }
+    }
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 1 > /dev/null
+    lassign [leaf_means] mean leaves
+    set earliest [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]]
+    puts [format "cts: leaf padding pass %d, %d buffers to %.1f ps at SS, flop mean %.1f ps, earliest leaf mean %.1f ps" \
+        $pass [llength $padded] $leaf_target $mean $earliest]
+}
 detailed_placement
 
 # Setup and hold repair

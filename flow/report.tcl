@@ -59,3 +59,27 @@ proc clock_slew_report {stage corner {limit ""}} {
         error "$stage: $over clock pins over $limit ps at [string toupper $corner]"
     }
 }
+
+# Insertion delay and skew of core_clk at one corner, as the clock report measures them:
+# every flop and macro clock pin on the clock, the clock gates left out
+proc clock_spread_report {stage corner} {
+    report_checks -path_delay max -group_path_count 1 > /dev/null
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "$stage: no clock arrival at [get_full_name $pin]"
+        }
+        lappend arrivals $arrival
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    puts [format "%s: core_clk at %s, insertion %.1f ps, skew %.1f ps over %d sinks" \
+        $stage [string toupper $corner] $latest [expr {$latest - $earliest}] [llength $arrivals]]
+}

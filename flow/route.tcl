@@ -19,6 +19,27 @@ puts [format "route: function mode after the shift repair, setup WNS %.1f ps (ss
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
 
+# Function mode repaired again
+# The shift repair's hold buffers, their legalisation and the new global routes took the
+# function mode from +0.1 to -34.3 ps of setup at SS and from 10.0 to 3.9 ps of hold at
+# FF on the same estimate (run 011), and detailed routing then left -51.1 and 1.7 ps.
+# So the function mode is repaired again before detailed routing.
+set_dont_use $place_dont_use
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/route_congestion_final_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner ss -group_path_count 20 -format end > $out_dir/route_final_repair_setup_ends.rpt
+puts [format "route: function mode after its second repair, setup WNS %.1f ps (ss), hold WNS %.1f ps (ff)" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+source flow/report.tcl
+clock_spread_report route ss
+
 # Antennas
 # The kit has neither antenna rules nor a diode cell, so there is nothing for repair to
 # act on, and the check stands alone.

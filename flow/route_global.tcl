@@ -39,5 +39,7 @@ report_checks -path_delay max -corner ss -group_path_count 20 -format end > $out
 puts [format "route: after global route and repair in the function mode, setup WNS %.1f ps (ss), hold WNS %.1f ps (ff)" \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+source flow/report.tcl
+clock_spread_report route ss
 write_db $out_dir/route_global.odb
 

@@ -23,13 +23,15 @@ proc detailed_route_counted {report stage} {
     return $markers
 }
 
-# Extraction with the platform's rules, written and read back at both corners. The
-# database must be written before, since extraction drops the router's patches.
+# Extraction with the platform's rules, written and read back at every corner of the
+# session. The database must be written before, since extraction drops the router's
+# patches.
 proc extract_corners {spef} {
-    global platform_dir
+    global platform_dir corner_names
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
-    read_spef -corner ss $spef
-    read_spef -corner ff $spef
+    foreach corner [dict keys $corner_names] {
+        read_spef -corner $corner $spef
+    }
 }

@@ -76,3 +76,13 @@ set slvt_share_max 32
 set rvt_share_min 35
 set recovery_setup_margin 15
 set recovery_hold_margin 5
+
+# Timing ECO
+# Targets on the flow's extraction, in ps: hold at FF and TT in both modes and setup at
+# SS, and data slew 3% under the Liberty's limit at SS; the repairs run on estimates
+# with wider margins, as their new nets read better there than once routed.
+set eco_setup_margin 5
+set eco_hold_target 5
+set eco_hold_margin 10
+set eco_slew_target 3
+set eco_slew_margin 6

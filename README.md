@@ -141,7 +141,6 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   timer event issues, which the specification leaves free. Catching it would need a cycle-exact model of the
   dispatcher.
 - The bench assumes a four-entry output queue and two merge words in its check of a commit under a long stall.
-- A period of zero with ``TICK`` = 0 has no directed test.
 
 ## Layout of the repository
 
@@ -174,6 +173,11 @@ make power-report       # workload power at TT and the same-flow loop's setup at
 make clock-report vt-report check-views scan-shift   # some of the own scripts that make signoff runs
 ```
 
-Every stage runs again only when the content of its inputs changes. The flow repeats exactly at a fixed thread
-count: runs 011 and 013 used `THREADS=8` and the default eight detailed-routing threads (`ROUTE_THREADS` overrides them).
+Every stage runs again only when the content of its inputs changes. On one machine the flow repeats byte for byte
+at a fixed thread count: runs 011 and 013 wrote the same databases at every stage to the route, and a rebuild in
+another folder, with another environment, on four cores, or with glibc's AVX2 and FMA routines turned off, did too
+(run 016). It does not repeat across machines: a rebuild of release 1.1 on another machine of the same kind gave
+the same figures to the tree stage and a different route, whose cause the probes did not find (run 016), so the
+flow's margins are sized for that spread rather than for an exact repeat. Releases use `THREADS=8` and the default
+eight detailed-routing threads (`ROUTE_THREADS` overrides them).
 A full run from an empty build folder takes about two hours on eight threads, half of it in detailed routing.
