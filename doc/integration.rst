@@ -66,8 +66,7 @@ register nearest that mean. In the delivered files the reference is a virtual cl
 latency, and the port delays keep the specification's budgets (500 ps on the event port, for example). The mean is
 taken over the registers' clock pins, the SRAMs left out, midway between each pin's early and late arrival, so it
 lies below the late arrivals that the clock report gives. It differs by corner, so there is one file for each mode
-and corner. On the layout of release 1.1 (run 013; recovery moves no clock cell, so they equal run 011's) the
-latencies are:
+and corner. On the layout of release 1.2 (run 018) the latencies are:
 
 .. list-table::
    :header-rows: 1
@@ -77,17 +76,17 @@ latencies are:
      - ``axi_clk_outside``, ``func``
      - ``core_clk_outside``, ``shift``
    * - SS
-     - 258.8 ps
-     - 265.3 ps
-     - 258.8 ps
+     - 266.4 ps
+     - 269.3 ps
+     - 266.5 ps
    * - TT
-     - 200.9 ps
-     - 204.8 ps
-     - 200.9 ps
+     - 207.4 ps
+     - 207.8 ps
+     - 207.4 ps
    * - FF
-     - 172.1 ps
-     - 174.8 ps
-     - 172.1 ps
+     - 178.0 ps
+     - 177.2 ps
+     - 178.0 ps
 
 Timed in a fresh OpenSTA session with the delivered netlist and SPEF, the worst path between registers has the
 same slack as under the block's constraints on the final layout in every mode and corner, and run 008d's
@@ -104,11 +103,61 @@ Liberty in which the gate's falling arc drops its enable condition (``scripts/sh
 register is clocked in the shift files as in sign-off. A top level that times the shift mode with the kit's
 Liberty needs the same copies.
 
-Hold inside the block is thin at FF: +1.7 ps in both modes on run 013 (lane 2's result register into its timer
-SRAM's write data, whose hold time is 50 ps), +14.8 ps at TT and +29.6 ps at SS. A top level that times the two
-instances flat, with its own extraction around them, may read hold inside the block a few ps worse than the block
-alone, so its flat run must include the block's internal paths at FF rather than rely on the timing models, which
-carry only the port arcs.
+Hold inside the block is +9.8 ps at FF in both modes on run 018 (release 1.2), +17.3 ps at TT and +30.0 ps at SS;
+the flow's ECO holds it to at least 5 ps at FF and TT on its own extraction. Setup at SS is +5.0 ps.
+
+Flat timing
+-----------
+
+The NIC carries two instances, and its top level times them flat. ``make flat-timing`` (run by ``make signoff``)
+does the same with the delivered files: it writes a top of two instances of the delivered netlist, ``u_cce0`` and
+``u_cce1``, into the build folder (the top is generated on every run and not delivered), and times it in OpenSTA,
+one mode and corner a session, beside the block timed alone on the same files. One top-level clock port drives the
+``clk`` of both instances through one ``BUFx16f_ASAP7_75t_SL``, the block's own clock-root buffer; the wire from
+that driver to the two pins is taken as ideal, since the pair has no layout. Every other port of each instance
+becomes a top port with the prefix ``i0_`` or ``i1_``. Each instance reads the delivered SPEF under its own path
+(``read_spef -path``); the block's port nets are also written under the top's net names and read at the top,
+because OpenSTA looks up a driver's parasitics under the highest net that it reaches. The delivered constraints of
+each mode and corner are carried to the top: the core clock on the top clock port, ``axi_clk`` generated at each
+instance's clock gate, the port clocks, and every port delay, load, driving cell, case analysis and reset exception
+on that instance's top ports. The port clocks keep their delivered latency, moved by the change in clock arrival at
+the block's first clock buffer between the top and the block alone. The figures are the worst setup and hold over
+the endpoints inside each instance; output ports are left out in both views. The check fails on a file that is
+missing or unread, a constraint that it cannot carry, an instance without parasitics, a missing figure, negative
+slack, or a flat hold more than 3 ps worse than the block alone; ``make flat-timing-bad`` drops the second
+instance's SPEF and must be refused.
+
+On run 018 both instances give the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, flat / alone
+     - Hold, flat / alone
+   * - function, SS
+     - +4.6 / +5.0 ps
+     - +30.1 / +30.1 ps
+   * - function, TT
+     - +271.1 / +274.0 ps
+     - +17.3 / +17.3 ps
+   * - function, FF
+     - +385.8 / +387.8 ps
+     - +9.8 / +9.8 ps
+   * - shift, SS
+     - +3,757.4 / +3,761.9 ps
+     - +30.1 / +30.1 ps
+   * - shift, TT
+     - +4,109.0 / +4,111.9 ps
+     - +17.3 / +17.3 ps
+   * - shift, FF
+     - +4,297.8 / +4,299.8 ps
+     - +9.8 / +9.8 ps
+
+Hold inside the block reads the same flat as alone in every mode and corner, so a top level that times the two
+instances flat with these files sees the block's internal hold as the block alone does; setup at SS reads 0.4 ps
+worse flat (+4.6 ps), a difference whose path was not analysed; a top with its own clock distribution and extraction around the
+instances should still time the block's internal paths at FF, because the timing models carry only the port arcs.
 
 ``make check-views`` reads the set back. The abstract is read in OpenROAD with the kit's technology LEF, and each
 pin must lie on the edge and layer that the floorplan names. Each timing model is read in OpenSTA against the
@@ -120,9 +169,9 @@ Clocks
 
 ``clk`` is the only clock input. It must be balanced at the top level to the same insertion figures that the block
 uses for its own port budgets (350 ps to the block's registers), since every port delay counts from the mean clock
-arrival at the block's port registers. On the routed layout of run 013 (release 1.1) the block's own tree reaches its
-``core_clk`` registers and SRAM clock pins at a mean of 279.5 ps at SS (247.6 to 314.3 ps) and 185.5 ps at FF
-(160.1 to 211.9 ps), and its ``axi_clk`` registers at a mean of 286.7 ps at SS and 188.5 ps at FF, as
+arrival at the block's port registers. On the routed layout of run 018 (release 1.2) the block's own tree reaches its
+``core_clk`` registers and SRAM clock pins at a mean of 287.6 ps at SS (268.8 to 330.5 ps) and 191.8 ps at FF
+(173.0 to 231.5 ps), and its ``axi_clk`` registers at a mean of 290.8 ps at SS and 190.9 ps at FF, as
 ``make clock-report`` measures them with the extracted parasitics. The register port runs on the block's own ``axi_clk``, which rises with
 ``clk`` at the end of every cycle in which ``axi_phase`` is high. A register master on ``clk`` must change its
 outputs and sample the slave's outputs only at those edges.
@@ -180,16 +229,18 @@ Power
 
 The block's supply pins are its M8 and M9 straps, ``VDD`` and ``VSS``. The top-level grid must reach them over the
 whole block, because the block's own static IR drop budget is part of the top-level budget, and the two drops
-add. Fed at its M8 and M9 straps, the block drops 1.77% on VDD and 0.96% on VSS (sign-off ``ir``, run 013) of the
+add. Fed at its M8 and M9 straps, the block drops 1.75% on VDD and 0.96% on VSS (sign-off ``ir``, run 018) of the
 3% per rail that the specification allows, with the SRAMs' power taken from estimates. Signals inside the block use M1 to M7 only, but the abstract obstructs every layer up to M9 over the whole
 block, so the top level routes no signal across it.
 
-The block's power at TT over the bench's workload is 45.5 mW in the sign-off's ``power`` check (run 013), of
-which 33.4 mW is the SRAMs' share from their typical views; ``make power-report`` gives 25.36 mW with 13.7 mW on
-the SRAMs, since the two sessions count the SRAMs' clock-to-read-data arc differently (run 010r). Both rest on
-the SRAMs' typical views and are estimates. Leakage at TT is 0.993 mW, of which 0.773 mW is the SRAMs' and 0.220 mW the standard
-cells' after recovery (0.232 mW before). The final threshold-voltage mix, from ``make vt-report`` on the layout of
-run 013, is SLVT 8.8%, RVT 69.7% and LVT 21.5% of 66,083 cells, against at most 32% SLVT and at least 35% RVT.
+The block's power at TT over the bench's workload is 45.7 mW in the sign-off's ``power`` check (run 018), of
+which 33.4 mW is the SRAMs' share: their Liberty power from typical views (13.9 mW) plus the stated estimate that
+the sign-off adds for each macro (4.0 mW for a 256x128, 2.5 mW for a 256x64, 19.5 mW for the six). ``make
+power-report`` reads the Liberty views alone and gives 25.49 mW, 13.7 mW of it on the SRAMs. Both rest on the
+SRAMs' typical views and are estimates. Leakage at TT is 0.999 mW, of which 0.773 mW is the SRAMs' and 0.225 mW
+the standard cells' after recovery (0.238 mW before). The final threshold-voltage mix, from ``make vt-report`` on
+the layout of run 018, is SLVT 9.1%, RVT 70.0% and LVT 21.0% of 66,076 cells, against at most 32% SLVT and at
+least 35% RVT.
 
 Test
 ----

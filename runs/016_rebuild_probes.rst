@@ -46,7 +46,7 @@ environment, the cores that it may use (so the thread scheduling), and glibc's c
 processor. The probes did not reproduce the different route, so its cause is not found: it lies in what differs
 between the two machines and was not probed here, such as the processor model beyond glibc's dispatch (the
 third-party libraries that OpenROAD loads, among them OR-Tools and Abseil, choose code paths by processor too),
-or a different build of a tool. The review's run did not record its tool versions or processor; the release
+or a different build of a tool. The report of that rebuild names neither its tool versions nor its processor; the release
 runs (018, 019) record both. The flow is therefore closed with margins that cover the spread seen between the
 two builds (hold at FF 2.5 ps, setup after routing 10 ps, the latest clock sink 15 ps) instead of relying on an
 exact repeat.

@@ -4,9 +4,11 @@ Runs
 One row for each flow run that decided something. Slack is in ps at SS for setup and FF for hold. Cells are
 placed cells without taps and fill. Each row names its record.
 
-Release 1.1 is run 013, the flow of commit 93702a5: ``make signoff`` on a clean clone gave SIGNOFF PASS, and
-``signoff run --release`` on the same layout SIGNOFF PASS with 29 checks passed (``runs/013_release.rst``). Release 1.0 was run 011,
-the flow of commit 069b53f (``runs/011_release.rst``).
+Release 1.2 is run 018, the flow of commit 7ddfd5f: ``make signoff`` on two clean clones (runs 018 and 019) gave
+SIGNOFF PASS with byte-identical databases, and ``signoff run --release`` on run 018's layout SIGNOFF PASS
+(``runs/018_release.rst``). Release 1.1 was run 013, the flow of commit 93702a5 (``runs/013_release.rst``), which a
+rebuild on another machine did not repeat (run 016); release 1.0 was run 011, the flow of commit 069b53f
+(``runs/011_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +253,51 @@ the flow of commit 069b53f (``runs/011_release.rst``).
      - 66,171 (sign-off count)
      - 9,132.2 (sign-off)
      - 015_route_rerepair_candidate
+   * - 016
+     - 8154f0b (exports in other folders, run 013's tree)
+     - 3
+     - route stage's first session, four times, to find why a rebuild routed differently
+     - 
+     - 
+     - +10.0 (global routes)
+     - 0
+     - 
+     - 
+     - 
+     - 016_rebuild_probes
+   * - 017
+     - working tree of 7ddfd5f's flow (trials)
+     - 3
+     - tree padding trials, the new ECO on run 015's route, then the whole flow to the final layout
+     - +5.0 (-38.5 before the ECO)
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 66,082
+     - 
+     - 017_release12_trials
+   * - 018
+     - 7ddfd5f (clean clone, release 1.2)
+     - 3
+     - GDS, sign-off (SIGNOFF PASS), own scripts, ``signoff run --release``
+     - +5.0 (-38.5 before the ECO)
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 66,076 (sign-off count)
+     - 9,138.5 (sign-off)
+     - 018_release
+   * - 019
+     - 7ddfd5f (a second clean clone)
+     - 3
+     - GDS, sign-off (SIGNOFF PASS), own scripts; every database the same as run 018's
+     - +5.0 (-38.5 before the ECO)
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 66,076 (sign-off count)
+     - 9,138.5 (sign-off)
+     - 018_release

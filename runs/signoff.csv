@@ -7,16 +7,16 @@ lalibela_cce,bench_spread_events_per_kcycle,1000
 lalibela_cce,bench_spread_running_events_per_kcycle,1000
 lalibela_cce,bench_workload_from_ns,8082
 lalibela_cce,bench_workload_to_ns,59993
-lalibela_cce,cell_area_um2,9124.69
+lalibela_cce,cell_area_um2,9138.54
 lalibela_cce,core_area_um2,24893
 lalibela_cce,die_area_um2,26894.8
 lalibela_cce,excepted_endpoints,16
 lalibela_cce,exceptions,8
-lalibela_cce,hold_slack_ns,0.001707
+lalibela_cce,hold_slack_ns,0.009755
 lalibela_cce,max_delays_ns,1.25
 lalibela_cce,period_ns,1.25
-lalibela_cce,power_mw,45.5105
-lalibela_cce,setup_slack_ns,0.006419
+lalibela_cce,power_mw,45.651
+lalibela_cce,setup_slack_ns,0.005029
 lalibela_cce,synth_cells,55936
 lalibela_cce,timed_endpoints,37160
-lalibela_cce,wire_length_um,484475
+lalibela_cce,wire_length_um,490819

@@ -5,57 +5,68 @@ and a delay law for each of 768 flows, takes ACK, CNP and RTT-sample events on a
 sends rate and window updates to the transmit scheduler. It is one flat ASAP7 macro at 800 MHz with three update
 lanes, six SRAM macros and an AXI4-Lite register port on a divided 400 MHz clock.
 
-![Routed layout before fill, run 013 (the same routed layout as run 011): state and timer macros brown, flops green, logic blue-grey, clock gates red](doc/images/routed.png)
+![Routed layout before fill, run 018 (release 1.2; run 019 routed the same): state and timer macros brown, flops green, logic blue-grey, clock gates red](doc/images/routed.png)
 
-**Status: signed off, release 1.1.** The release run (run 013) ran `make signoff` from a clean clone to GDS and gave
-SIGNOFF PASS: 27 checks passed, none open, with `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and
-`record` not applicable (see "Release 1.1"). The project's own scripts passed on the same layout. The SRAMs have
-typical views only, so every timing, power and IR figure that touches them is an estimate.
+**Status: signed off, release 1.2.** Two clean builds of commit 7ddfd5f, in two checkout folders with empty build
+folders (runs 018 and 019), each ran `make signoff` to GDS and gave SIGNOFF PASS: 28 checks passed, none open, with
+`frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable. Every own script passed in both, the flat timing of two instances among them. The two builds
+wrote byte-identical databases at every stage (their GDS and SPEF differ only in time stamps). `signoff run --release` on run 018's layout gave SIGNOFF PASS, 29
+passed (`lock` and `record` compared). The SRAMs have typical views only, so every timing, power and IR figure that touches them is an estimate.
 
-**Release 1.1 did not rebuild to SIGNOFF PASS.** A fresh checkout of commit 8154f0b (release 1.1's flow) with an
-empty build folder, built by `make signoff THREADS=8` on another machine of the same kind, gave run 011's figures up
-to the tree stage and then routed differently: setup -61.3 ps (TNS -1,569.0) and hold -0.8 ps at FF after
-routing, against -51.1 ps and +1.7 ps, and after the ECO setup +8.0 ps and hold -0.8 ps at FF. Its sign-off gave
-SIGNOFF FAIL (27 passed, failed `slack` and `electrical`): `hold/func/FF` -0.8 ps on 2 of 18,464 endpoints
-(`u_profiles.g_profile[2].g_word[1].shadow[12]_reg/QN` to `g_lane[0].u_lane.profile_table[1484]_reg/D`),
-`recover-shift` failed on the same miss, and 22 pins stood over the 0.32 ns slew limit at SS (worst `place12558/A`,
-0.3285 ns); `core_clk` read 329.0 ps of insertion and 74.4 ps of skew at SS (release 1.1: 314.3 and 66.7). Release
-1.1 is therefore signed off only on the one build that made it (run 013): the margins that it kept (hold 1.7 ps,
-slew 2.6%, skew 13 ps) are smaller than the spread between two builds.
+## Release 1.2
 
-## Release 1.1
+Version 1.2 is the flow of commit 7ddfd5f. It answers a rebuild of release 1.1 that failed: a fresh checkout of
+commit 8154f0b (release 1.1's flow) with an empty build folder, built by `make signoff THREADS=8` on another machine
+of the same kind, gave run 011's figures up to the tree stage and then routed differently: setup -61.3 ps (TNS
+-1,569.0) and hold -0.8 ps at FF after routing, against -51.1 ps and +1.7 ps, and after the ECO setup +8.0 ps and
+hold -0.8 ps at FF. Its sign-off gave SIGNOFF FAIL (27 passed, failed `slack` and `electrical`): `hold/func/FF`
+-0.8 ps on 2 of 18,464 endpoints (`u_profiles.g_profile[2].g_word[1].shadow[12]_reg/QN` to
+`g_lane[0].u_lane.profile_table[1484]_reg/D`), `recover-shift` failed on the same miss, and 22 pins stood over the
+0.32 ns slew limit at SS (worst `place12558/A`, 0.3285 ns); `core_clk` read 329.0 ps of insertion and 74.4 ps of
+skew at SS (release 1.1: 314.3 and 66.7). Release 1.1 was signed off only on the one build that made it (run 013):
+the margins that it kept (hold 1.7 ps, slew 2.6%, skew 13 ps) were smaller than the spread between two builds. The
+probes of run 016 did not find why that route differed (below, "Building and testing").
 
-Version 1.1 is the flow of commit 93702a5, built and signed off in run 013. The commits after it change records,
-documents and the own scripts' bad cases (an edit hook in three scripts, their cases and make targets), none of
-which touches a flow stage. Release 1.1 adds leakage recovery by slack to release 1.0 (run 011, commit 069b53f):
-after the timing ECO, the recovery stage moves logic cells to higher threshold voltages wherever the setup slack
-around them exceeds 15 ps, with setup, hold and slew judged after every pass. Every stage before it gives run
-011's results.
+Release 1.2 closes with margins that cover that spread:
 
-Run 013 was started on a clean clone with an empty build folder at commit 5809b79. Its first sign-off failed
-`electrical`: the recovery, judged by slack alone, had left 57 pins up to 4.6% over the 320 ps slew limit at SS.
-The stage's slew guard landed as 93702a5 and make resumed in the same clone: synthesis to the ECO kept their results
-because their inputs are the same at both commits (each stage runs again when the content of its inputs changes),
-and recovery, finish, views, sign-off and own scripts ran again (`runs/013_release.rst`).
+- The ECO stage adds cells on the routed database. After its threshold-voltage swaps it repairs shift-mode hold,
+  function-mode hold and slew with new and resized cells, legalizes them with the routed cells locked, and routes
+  the changed nets (incremental global route, their old wires removed, detailed route; a route that stops on
+  DRT-1231 runs again with that net's wire removed). Its targets on the flow's extraction are hold of at least 5 ps
+  at FF and TT in both modes, setup of at least 5 ps at SS, and data slew 3% under the Liberty's limit at SS; its
+  repairs run on estimates with 10 ps of hold and 6% of slew. Run 018: 78 shift-mode hold buffers, 502 swaps, 11
+  slew buffers, one resized cell and two function-mode hold buffers, 91 cells in all; hold +9.8 ps at FF, +16.0 ps
+  at TT, setup +5.0 ps, worst slew 6.3% under its limit; 34 minutes with one DRT-1231 retry.
+- The route stage repairs the function mode a second time, after the shift-mode repair and before detailed
+  routing (run 014's change, written again on main), and prints `core_clk`'s insertion and skew on the global
+  routes.
+- The tree pads its early leaves: a leaf buffer whose flops are clocked more than three quarters of a chain buffer
+  ahead of all flops' mean takes chain buffers at its input (71 in run 018). The skew at the tree stage fell from
+  66.6 to 51.4 ps at SS with the insertion unchanged; after routing, `core_clk` reads 330.5 ps and 61.7 ps at SS,
+  within the 335 ps and 72 ps that leave one build-to-build spread (14.7 and 7.7 ps) under the limits.
+- `make signoff` also times two instances of the delivered netlist flat (`make flat-timing`); hold inside the block
+  reads the same there as alone (+9.8 ps at FF in both instances and both modes), so the block's hold target
+  stays at 5 ps.
 
 | Step | Verdict |
 |---|---|
-| `signoff run signoff/lalibela_cce.toml -j 12 --record` (inside `make signoff`) | SIGNOFF PASS, 27 passed |
-| `signoff run signoff/lalibela_cce.toml --release -j 8`, same layout | SIGNOFF PASS, 29 passed (`lock` compared the locked limits and passed; `record` compared with the recorded figures and passed) |
-| `check-floorplan-final`, `clock-report` (SS, FF), `vt-report`, `recover-shift`, `scan-shift`, `scan-shift-bad`, `check-views`, `check-views-bad`, `xcheck` | all PASS; the broken chain, the bad views and the four-state fault case refused as expected |
-| `clock-report-bad`, `vt-report-bad`, `recover-shift-bad` (added after the release, run on its layout) | the weak clock tree, the SLVT-heavy mix and the fast hold buffers refused as expected |
-| `power-report`, `power-report-bad` | workload power and loop slack before and after recovery; the partial activity refused as expected |
+| `make signoff SIGNOFF_FLAGS=--record THREADS=8`, run 018 (a clone of its own, empty build folder) | SIGNOFF PASS, 28 passed |
+| `make signoff SIGNOFF_FLAGS=--record THREADS=8`, run 019 (another clone, empty build folder) | SIGNOFF PASS, 28 passed; every database byte-identical to run 018's, GDS and SPEF apart from their time stamps |
+| `signoff run signoff/lalibela_cce.toml --release -j 8`, run 018's layout | SIGNOFF PASS, 29 passed (`lock` compared the locked limits, `record` compared with run 018's recorded figures) |
+| Own scripts in both runs: `check-floorplan-final`, `clock-report` (SS, FF), `vt-report`, `recover-shift`, `scan-shift`, `check-views`, `flat-timing`, `xcheck` | all PASS |
+| Bad cases in both runs: `clock-report-bad`, `vt-report-bad`, `recover-shift-bad`, `scan-shift-bad`, `check-views-bad`, `flat-timing-bad` | each refused as expected |
+| `power-report`, `power-report-bad` (run 018) | workload power and loop slack before and after recovery; the partial activity refused as expected |
 
-The `lock` check reads "not applicable" in the release clone, which lies outside the project's workspace, since the
-locked limits are compared with their source there only; the `--release` run was made in the workspace on the
-release clone's build folder, and there `lock` passed. The DRC deck ran on 58 of the die's 288 windows, as the
-command samples them. The hand-off views are in `build/views/` and listed in `doc/integration.rst`.
+The hand-off views are in `build/views/` and listed in `doc/integration.rst`. Release 1.1 (run 013, the flow of
+commit 93702a5) added leakage recovery by slack to release 1.0 (run 011, commit 069b53f); its record is
+`runs/013_release.rst`.
 
 ## Targets and results
 
-Every figure below comes from run 013, the release run: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
-clean clone, the flow of commit 93702a5 (excerpts in `runs/013_signoff.txt`, figures in `runs/signoff.csv`), and
-`make power-report` on the same layout. Sign-off figures are from the `signoff` command's checks named; the others
+Every figure below comes from run 018, the release run: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
+clean clone with an empty build folder, the flow of commit 7ddfd5f (excerpts in `runs/018_signoff.txt`, figures in
+`runs/signoff.csv`), and `make power-report` on the same layout. Run 019, the second clean build, wrote the same
+databases and the same figures. Sign-off figures are from the `signoff` command's checks named; the others
 are the project's own make targets.
 
 | Target | Limit | Measured | Source |
@@ -66,34 +77,43 @@ are the project's own make targets.
 | Timer lateness | 9,248 cycles (specification, "Timers") | within bound in every run | bench `timers_spread`, `timers_lane` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | sign-off `mutants` |
 | Line and branch coverage | 90% each | 100%, 100% | sign-off `coverage` |
-| Setup at SS, 5% OCV, 40 ps uncertainty | 0 ps | +6.4 ps (-51.1 ps before the ECO's 983 swaps) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | 0 ps | +1.7 ps at FF, +14.8 ps at TT, +29.6 ps at SS | sign-off `slack` |
-| Clock insertion, skew, `core_clk` | 350 ps, 80 ps | 314.3 ps and 66.7 ps at SS, 211.9 ps and 51.8 ps at FF | `make clock-report` |
-| Clock insertion, skew, `axi_clk` | 420 ps, 80 ps | 301.8 ps and 20.5 ps at SS, 199.3 ps and 16.6 ps at FF | `make clock-report` |
-| Clock pin slew | 60 ps at TT | 36.8 ps | sign-off `clocks` |
-| Port skew | 62.5 ps `core_clk`, 125 ps `axi_clk` | 14.0 ps, 14.1 ps | sign-off `clocks` |
-| Data slew and capacitance | Liberty's 0.32 ns and 23.04 fF | 0.3117 ns, 10.77 fF | sign-off `electrical` |
-| Static IR drop | 3% per rail | VDD 1.77%, VSS 0.96% | sign-off `ir` |
-| Power, workload at TT | (reported) | 45.5 mW, SRAMs from typical views (an estimate) | sign-off `power` |
-| Leakage recovery | recover leakage after closure, setup and hold still met | standard-cell leakage 0.232 to 0.220 mW (-5.2%), block 1.006 to 0.993 mW, total 25.40 to 25.36 mW at TT, workload; loop setup +9.0 ps at SS before and after | `make power-report` |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 8.8%, RVT 69.7%, LVT 21.5% of 66,083 cells | `make vt-report` |
-| Utilization | 54% at floorplan | 54.1% at floorplan, 62.5% placed at the end | `make check-floorplan-final` |
+| Setup at SS, 5% OCV, 40 ps uncertainty | 0 ps (the ECO's target 5 ps) | +5.0 ps (-38.5 ps before the ECO's 502 swaps) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | 0 ps (the ECO's target 5 ps at FF and TT) | +9.8 ps at FF, +17.3 ps at TT, +30.0 ps at SS | sign-off `slack` |
+| Clock insertion, skew, `core_clk` | 350 ps, 80 ps (335 ps and 72 ps leave one build-to-build spread) | 330.5 ps and 61.7 ps at SS, 231.5 ps and 58.5 ps at FF | `make clock-report` |
+| Clock insertion, skew, `axi_clk` | 420 ps, 80 ps | 307.6 ps and 21.6 ps at SS, 201.7 ps and 15.9 ps at FF | `make clock-report` |
+| Clock pin slew | 60 ps at TT | 38.6 ps | sign-off `clocks` |
+| Port skew | 62.5 ps `core_clk`, 125 ps `axi_clk` | 15.8 ps, 15.5 ps at SS | sign-off `clocks` |
+| Data slew and capacitance | Liberty's 0.32 ns and 23.04 fF (slew 3% under at SS, the ECO's target) | 0.3094 ns (3.3% under) at SS, 10.79 fF | sign-off `electrical` |
+| Static IR drop | 3% per rail | VDD 1.75%, VSS 0.96% | sign-off `ir` |
+| Power, workload at TT | (reported) | 45.7 mW, SRAMs from typical views and stated estimates | sign-off `power` |
+| Leakage recovery | recover leakage after closure, setup and hold still met | standard-cell leakage 0.238 to 0.225 mW (-5.5%), block 1.012 to 0.999 mW, total 25.53 to 25.49 mW at TT, workload; loop setup +9.2 ps at SS before and after | `make power-report` |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 9.1%, RVT 70.0%, LVT 21.0% of 66,076 cells | `make vt-report` |
+| Utilization | 54% at floorplan | 54.1% at floorplan, 62.6% placed at the end | `make check-floorplan-final` |
 | Outline, die area goal | 26,850 to 26,900 um2 | 231.926 x 115.963 um, 26,895 um2 | sign-off `goals` |
-| Placed cells | about 50,000 | 66,083 (sign-off count; 55,936 synthesized) | sign-off `size` |
+| Placed cells | about 50,000 | 66,076 (sign-off count; 55,936 synthesized) | sign-off `size` |
 | Routing | no overflow, no DRC | 0 overflow, 0 router markers; `routing`, `lvs` and `drc` pass | route stage, sign-off |
 | Scan | eight chains, each shifts | 8 chains of 1,113 or 1,114 flops, all shift | `make scan-shift` |
 
 The throughput figures are measured with time stopped, as the specification allows, and the bench also measures
 the spread load with time running (1,000) and with random flows (881, informational). Timing and power paths
 that touch the SRAMs rest on their typical views only, which the sign-off run names as estimates. The two power
-figures differ: the sign-off's power session puts 33.4 mW on the SRAMs, and `make power-report`'s 13.7 mW; their
-clock groups agree (5.82 mW each), the sequential within 1% (2.12 and 2.10 mW), and the combinational reads 4.14 mW
-in the sign-off against 3.69 mW, a gap whose cause was not analysed. The kit's DRC deck ran on 58 of the die's 288 windows, as
-the sign-off command samples them.
+figures differ by the SRAMs' stated estimates: the sign-off adds each macro's `power.macro_mw` from the locked
+limits (4.0 mW for a 256x128, 2.5 mW for a 256x64, 19.5 mW for the six) to its Liberty power (`signoff help
+layout`, power), and its 33.43 mW on the SRAMs is their Liberty power of 13.93 mW (internal 12.98, switching 0.19,
+leakage 0.77 mW, from the sign-off's `power/instances.tsv`) plus 19.50 mW. `make power-report` reads the same
+Liberty views only, 13.7 mW (internal 13.0, leakage 0.773 mW). The estimates account for 19.5 of the 19.7 mW
+between the two SRAM figures; the rest is the 0.19 mW of switching that the sign-off puts on the SRAMs. Of the
+totals' difference (45.65 against 25.49 mW, run 018), 0.46 mW more is the combinational group (4.15 against
+3.69 mW), whose cause was not analysed; the clock groups agree (5.94 mW each) and the sequential within 1% (2.12
+and 2.11 mW). The kit's DRC deck ran on 58 of the die's 288 windows, as the sign-off command samples them.
 
-The block is one flat partition: no sub-block is hardened, so flat timing across a hierarchy does not apply (the
-sign-off's `levels` check reads "not applicable" for the same reason), and every path is timed flat in the
-sign-off run.
+The block is one flat partition: no sub-block is hardened, so the sign-off's `levels` check reads "not
+applicable" and every path is timed flat in the sign-off run. The NIC carries two instances of the block and
+times them flat; `make flat-timing` does that with the delivered files (two instances under a generated top, one
+clock port through a `BUFx16f_ASAP7_75t_SL`, each instance's SPEF read by path, the delivered constraints carried
+to the top) and compares each instance with the block alone on the same files. On run 018 hold inside each instance reads the
+same flat as alone in every mode and corner (+9.8 ps at FF, +17.3 ps at TT, +30.1 ps at SS), and setup at SS reads
++4.6 ps flat against +5.0 ps alone (`doc/integration.rst`, "Flat timing").
 
 ## RTL freeze
 
@@ -106,35 +126,33 @@ macros (6,320 um2) at 54% utilization it gives a core of 223.236 x 111.51 um and
 
 Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts remain:
 
-- Hold at FF passes by 1.7 ps (`result_last[4]_reg` into lane 2's timer SRAM, whose write-data pins need 50 ps
-  of hold), and the margin against the sign-off's extraction is that thin. The path's hold buffers and gate are
-  RVT already, so the ECO stage, which swaps threshold voltages only, cannot add delay there. A top level that
-  times the block flat may read hold inside it a few ps worse than the block alone.
-- The route stage loses its function-mode margins in the shift-mode repair: its 259 hold buffers, their
-  legalization and the new global routes took setup at SS from +0.1 to -34.3 ps and hold at FF from 10.0 to 3.9 ps
-  on the same estimate (run 011, again in run 013). A second function-mode repair after the shift repair (run 014,
-  a trial at four threads from run 011's tree) cut the setup TNS after routing from -1,563.8 to -486.4 ps, the ECO's
-  swaps from 983 to 420, and left 3.6 ps of hold at FF after the ECO. At eight threads on branch
-  `route-rerepair` (run 015, run 013's build up to the tree) it gave the same figures and SIGNOFF PASS (28 passed),
-  hold +3.6 ps at FF in both modes and setup +5.2 ps; it is not released, since no clean run has built it.
-- An ECO stage that inserts hold buffers and resizes drivers on the routed database was built and run on run
-  008d (run 012). It routed its changes with 0 markers, took hold at FF from -13.4 to -3.9 ps and cleared the slew
-  misses, but took 52 minutes and left one miss, so it is not part of the flow. Its causes of RSZ-0074 and
-  DRT-1231 are in that record.
-- Setup closes only through the ECO's swaps (983, -51.1 ps to +6.4 ps). The global-route estimate reads 34 ps
-  short of the extraction on a fresh route after repair; run 009 found the per-layer resistance and
-  capacitance already in agreement and the gap in single sink delays of long buffer nets.
-- Leakage recovery gains little: standard-cell leakage falls by 5.2%, and the SRAMs' 0.773 mW (typical views
-  only) is most of the block's leakage. The flip-flops (8,911, all LVT) and the clock tree's cells keep their
-  threshold voltage by design, and a cell put back after its pass is not tried again: 8,452 went back in run 013,
-  most in the third and fourth passes (4,840 and 2,350), because cells swapped together on one path took each
-  other's slack. A recovery that chose among the cells of a shared path would keep more.
+- The cause of the route that differed between release 1.1's two builds is not found (run 016). On this machine
+  the flow repeats byte for byte; across machines it may not, and release 1.2's margins are sized from the one
+  spread seen (hold 2.5 ps at FF, setup 10 ps after routing, the latest clock sink 15 ps). A larger spread on
+  another machine would eat into them: hold at FF is +9.8 ps and setup +5.0 ps at SS in run 018.
+- Setup still closes through the ECO's swaps (502, from -38.5 ps to +5.0 ps in run 018), and its margin at SS is
+  the ECO's target, 5 ps. The global-route estimate reads about 40 ps short of the extraction on the worst paths;
+  run 009 found the per-layer resistance and capacitance in agreement and the gap in single sink delays of long
+  buffer nets.
+- The global-route estimate of the clock is unstable on long branch nets: after the shift repair it read
+  `core_clk` at 366.2 ps of insertion and 78.3 ps of skew at SS where the extraction read 330.6 ps and 61.8 ps
+  (run 017), because the global router took another path for one branch net of lane 1's issue gate. The route
+  stage's second function-mode repair acts on that estimate (setup -109.2 ps before it, -34.3 ps in run 011).
+- The tree's top nets are where routes differ: `core_clk`'s insertion at SS was 314.3 ps after run 013's route and
+  330.5 ps after run 018's on the same tree stage, the difference on the root net and one trunk net of ten loads
+  (run 017). 330.5 ps leaves 19.5 ps to the limit of 350 ps.
+- The ECO's detailed route reruns the router's full passes for a few hundred changed nets (about 20 minutes at
+  eight threads), and a DRT-1231 stop on an untouched net, as in run 018, costs a second route.
+- Leakage recovery gains little: standard-cell leakage falls by 5.5% (0.238 to 0.225 mW at TT, run 018), and the SRAMs' 0.773 mW (typical views only) is most of the block's
+  leakage. The flip-flops and the clock tree's cells keep their threshold voltage by design, and a cell put back
+  after its pass is not tried again: 8,414 went back in run 018, most in the third and fourth passes (5,231 and
+  2,643), because cells swapped together on one path took each other's slack.
 - The route stage's shift-mode session reads the constraints before the parasitics, so the port register that
   the constraints' helper chooses can differ from the sign-off's (run 012). The shift repair's 10 ps margin
-  covered it in runs 011 and 013.
+  covered it in runs 011, 013 and 018, and the ECO's shift-mode sessions read the parasitics first.
 - The global-route estimate of clock pin slew is not stable on large leaves: one leaf read 56.7 ps in run 010 and
   98.3 ps in run 011's first attempt. Leaves are now held to 24 sinks and 30 um, and the extracted worst is
-  36.8 ps.
+  38.6 ps (run 018).
 - The sign-off's `rtl` check proves 26,599 of its 26,701 compare points; 102, the carry-save sums, rest on
   20,000 random cycles, and it compares with the test inputs held off.
 - One mutant survives: bit 2 of the dispatcher's per-lane count stuck at 0 only moves the slot in which a pending
@@ -180,4 +198,5 @@ another folder, with another environment, on four cores, or with glibc's AVX2 an
 the same figures to the tree stage and a different route, whose cause the probes did not find (run 016), so the
 flow's margins are sized for that spread rather than for an exact repeat. Releases use `THREADS=8` and the default
 eight detailed-routing threads (`ROUTE_THREADS` overrides them).
-A full run from an empty build folder takes about two hours on eight threads, half of it in detailed routing.
+A full `make signoff` from an empty build folder took 3 hours 12 minutes in runs 018 and 019, which ran side by side
+on one 15-core machine at eight threads each; the route stage (80 minutes) and the ECO (34) are most of it.
