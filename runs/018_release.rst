@@ -96,8 +96,14 @@ Figure (run 018)                       Result        Target              Spread 
 Hold at FF, both modes                 +9.8 ps       at least 5 ps       2.5 ps (release 1.1)
 Hold at TT, both modes                 +17.3 ps      at least 5 ps
 Setup at SS                            +5.0 ps       at least 5 ps       10 ps after routing, before the ECO
-Data slew at SS                        0.3094 ns     3% under 0.32 ns    2.7% (0.3117 against 0.3285 ns)
+Data slew at SS                        0.3094 ns     3% under 0.32 ns    16.8 ps (0.3117 against 0.3285 ns)
 ``core_clk`` insertion at SS           330.5 ps      about 335 ps        14.7 ps
 ``core_clk`` skew at SS                61.7 ps       about 72 ps         7.7 ps
 Flat hold against the block alone      0.0 ps        within 3 ps
 =====================================  ============  ==================  ===============================
+
+The slew spread of release 1.1's two builds came from routes that nothing repaired for slew after detailed
+routing. The ECO now repairs slew with a 6% margin over the routed nets' extraction (6.3% under the limit on its
+own extraction in run 018), and the recovery stage puts back a swap that leaves a pin near it over 310 ps, so a
+route's slew misses are repaired after detailed routing instead of reaching the sign-off. The final 0.3094 ns is
+the recovery's ceiling at work, not a route's spread.
