@@ -6,10 +6,18 @@ PYTHON ?= python3
 BUILD := build/flow
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Version 2's make (VERSION2=1) builds in a folder of its own, from the patched copy's
+# design file, and shares release 1.2's unpacked libraries.
+DESIGN_JSON ?= design.json
+LIBRARY_BUILD ?= $(BUILD)
+SOURCE_DIR ?= .
+BENCH_DIR ?= build/bench
+BENCH_MAKE = $(MAKE) -f $(SOURCE_DIR)/tests/bench.mk SOURCE_DIR=$(SOURCE_DIR) DESIGN_JSON=$(DESIGN_JSON) BENCH_DIR=$(BENCH_DIR)
+
 export THREADS
 export FLOW_OUT := $(BUILD)
-export FLOW_LIB_DIR := $(BUILD)/lib
-export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export FLOW_LIB_DIR := $(LIBRARY_BUILD)/lib
+export RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
@@ -33,29 +41,39 @@ define stage
 		rm -f $(BUILD)/$(1).hash; \
 		if $(3) > $(BUILD)/$(1).log 2>&1; then \
 			echo "$$hash" > $(BUILD)/$(1).hash; \
-			grep -E "^(floorplan|scan|place|cts|route|recover|eco|final|views):" $(BUILD)/$(1).log || true; \
+			grep -E "^(patch|floorplan|scan|place|cts|route|recover|eco|final|views):" $(BUILD)/$(1).log || true; \
 		else \
 			tail -30 $(BUILD)/$(1).log; rm -f $@; exit 1; \
 		fi; \
 	fi
 endef
 
+# Route of an ECO's changed nets
+# A route that stops on DRT-1231 writes its nets to eco_reroute.txt, and the session runs
+# again with their wires removed, up to three times in all.
+define eco_route
+{ routed=0; for attempt in 1 2 3; do \
+	if FLOW_OUT=$(1) FLOW_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco_route.tcl; then routed=1; break; fi; \
+	test -s $(1)/eco_reroute.txt || break; \
+done; test $$routed = 1; }
+endef
+
 # Run-time copies of the kit's Liberty, unpacked
 LIBRARY_SOURCES := $(sort $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*.lib*))
-$(BUILD)/lib/.unpacked:
-	@mkdir -p $(BUILD)/lib
+$(LIBRARY_BUILD)/lib/.unpacked:
+	@mkdir -p $(LIBRARY_BUILD)/lib
 	@for source in $(LIBRARY_SOURCES); do \
-		target=$(BUILD)/lib/$$(basename $$source .gz); \
+		target=$(LIBRARY_BUILD)/lib/$$(basename $$source .gz); \
 		case $$source in *.gz) zcat $$source > $$target ;; *) cp $$source $$target ;; esac; \
 	done
 	@touch $@
 
 # The shift mode's sessions read copies whose clock gates pass the clock with the test
 # enable held (scripts/shift_liberty.sed).
-SHIFT_LIB_DIR := $(BUILD)/lib_shift
-$(SHIFT_LIB_DIR)/.unpacked: $(BUILD)/lib/.unpacked scripts/shift_liberty.sed
+SHIFT_LIB_DIR := $(LIBRARY_BUILD)/lib_shift
+$(SHIFT_LIB_DIR)/.unpacked: $(LIBRARY_BUILD)/lib/.unpacked scripts/shift_liberty.sed
 	@rm -rf $(SHIFT_LIB_DIR) && mkdir -p $(SHIFT_LIB_DIR)
-	@for library in $(BUILD)/lib/*.lib; do \
+	@for library in $(LIBRARY_BUILD)/lib/*.lib; do \
 		case $$library in \
 			*_SEQ_*) sed -f scripts/shift_liberty.sed $$library > $(SHIFT_LIB_DIR)/$$(basename $$library) ;; \
 			*) cp $$library $(SHIFT_LIB_DIR)/ ;; \
@@ -65,9 +83,10 @@ $(SHIFT_LIB_DIR)/.unpacked: $(BUILD)/lib/.unpacked scripts/shift_liberty.sed
 
 # Stages
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(BUILD)/lib/.unpacked FORCE
-	$(call stage,synth,design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl,yosys -l $(BUILD)/synth.yosys.log -c flow/synth.tcl)
+$(BUILD)/synth.v: $(LIBRARY_BUILD)/lib/.unpacked FORCE
+	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/settings.tcl,yosys -l $(BUILD)/synth.yosys.log -c flow/synth.tcl)
 
+ifeq ($(VERSION2),)
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v FORCE
 	$(call stage,floorplan,$< flow/floorplan.tcl $(FLOW_COMMON),$(OPENROAD) flow/floorplan.tcl)
@@ -101,6 +120,29 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(SHIFT_LIB_DIR)/.unpacked FORCE
 		{ $(OPENROAD) flow/route_global.tcl && \
 		  FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_CORNERS="tt ff" $(OPENROAD) flow/route_shift.tcl && $(OPENROAD) flow/route.tcl; })
 
+else
+# Version 2's routed start: release 1.2's final database with the functional patch,
+# placed and routed in a folder of its own, whose routed database and extraction then
+# take the place of the route stage's for the timing ECO, recovery and finish below.
+# New cells beside released flops can take a pin's access point, and the router then
+# stops on DRT-1231 at a net that the patch did not touch (run 020), so the route runs
+# up to three times, each with the wires of the nets that stopped it removed.
+RELEASE_BUILD := build/flow
+FUNCTIONAL := $(BUILD)/functional
+$(BUILD)/patch.json: $(BUILD)/synth.v FORCE
+	$(call stage,patch,$< $(RELEASE_BUILD)/final.v eco/netlist_patch.py,\
+		$(PYTHON_EXE) eco/netlist_patch.py $(FLOW_LIB_DIR) $(RELEASE_BUILD)/final.v $< $@)
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/patch.json FORCE
+	$(call stage,route,$< $(RELEASE_BUILD)/final.odb eco/version2.tcl eco/version2_scan.tcl flow/eco_route.tcl \
+		flow/routing.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),\
+		{ rm -rf $(FUNCTIONAL) && mkdir -p $(FUNCTIONAL) && \
+		  FLOW_OUT=$(FUNCTIONAL) FLOW_BASE_DB=$(RELEASE_BUILD)/final.odb FLOW_PATCH=$< $(OPENROAD) eco/version2.tcl && \
+		  $(call eco_route,$(FUNCTIONAL)) && \
+		  cp $(FUNCTIONAL)/eco.spef $(BUILD)/route.spef && cp $(FUNCTIONAL)/eco.odb $@; })
+endif
+
 
 # Finish and stream
 # The GDS takes the kit's cell layouts, with the platform's layer map from its KLayout
@@ -114,8 +156,7 @@ STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 # Timing ECO, then leakage recovery by slack on the closed layout
 # The shift-mode hold repair runs first, in a session of its own, then the function-mode
 # swaps and repairs, the route of the changed nets, and the shift mode again on the ECO's
-# extraction. A route that stops on DRT-1231 writes its nets to eco_reroute.txt, and the
-# route session runs once more with their wires removed.
+# extraction.
 ECO_CORNERS := ss tt ff
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(SHIFT_LIB_DIR)/.unpacked FORCE
@@ -124,8 +165,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(SHIFT_LIB_DIR)/.unpacked FORCE
 		{ rm -f $(BUILD)/eco_reroute.txt && \
 		  FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_CORNERS="tt ff" $(OPENROAD) flow/eco_shift.tcl && \
 		  FLOW_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco.tcl && \
-		  { FLOW_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco_route.tcl || \
-		    { test -s $(BUILD)/eco_reroute.txt && FLOW_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco_route.tcl; }; } && \
+		  $(call eco_route,$(BUILD)) && \
 		  FLOW_LIB_DIR=$(SHIFT_LIB_DIR) FLOW_CORNERS="tt ff" ECO_SHIFT_CHECK=1 $(OPENROAD) flow/eco_shift.tcl; })
 
 recover: $(BUILD)/recover.odb
@@ -197,7 +237,9 @@ vt-report-bad: $(BUILD)/final.odb
 # names, beside the project's own sequential models and SRAM stubs.
 KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_DIR := $(BUILD)/scan
-SCAN_LENGTHS = $$(grep -oE "chain [0-9]+ has [0-9]+" $(BUILD)/global_place.log | awk '{printf "+length%s=%s ", $$2, $$4}')
+# The chain lengths are those that the floorplan check traces on the final layout.
+SCAN_LENGTHS = $$(grep -oE "scan_chains lengths [0-9 ]+" $(BUILD)/check_floorplan_final.log | \
+	awk '{for (field = 3; field <= NF; field++) printf "+length%d=%s ", field - 3, $$field}')
 $(SCAN_DIR)/cells.v: scripts/scan_cells.v
 	@mkdir -p $(SCAN_DIR)
 	@for vt in L R SL; do sed "s/_ASAP7_75t_VT/_ASAP7_75t_$$vt/" $<; done > $@.tmp
@@ -212,21 +254,31 @@ $(SCAN_DIR)/cells.v: scripts/scan_cells.v
 define scan_shift
 	iverilog -g2012 -o $(SCAN_DIR)/$(2).vvp -s scan_shift_tb scripts/scan_shift_tb.sv $(1) \
 		$(SCAN_DIR)/cells.v scripts/scan_macros.v > $(SCAN_DIR)/$(2).log 2>&1 && \
-	vvp -n $(SCAN_DIR)/$(2).vvp $(SCAN_LENGTHS) >> $(SCAN_DIR)/$(2).log 2>&1; \
+	vvp -n $(SCAN_DIR)/$(2).vvp $(if $(3),$(3),$(SCAN_LENGTHS)) >> $(SCAN_DIR)/$(2).log 2>&1; \
 	grep "^scan:" $(SCAN_DIR)/$(2).log | tail -12; grep -q "^scan: PASS" $(SCAN_DIR)/$(2).log
 endef
 
-scan-shift: $(BUILD)/final.odb $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv scripts/scan_macros.v
+scan-shift: check-floorplan-final $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv scripts/scan_macros.v
 	@$(call scan_shift,$(BUILD)/final.v,shift)
 
 # A chain that skips one flop must fail the shift.
-scan-shift-bad: $(BUILD)/final.odb $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv scripts/scan_macros.v
+scan-shift-bad: check-floorplan-final $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv scripts/scan_macros.v
 	@FLOW_DB=$(BUILD)/final.odb FLOW_CHECK_EDIT=tests/cases/scan_chain_bad.tcl FLOW_NETLIST=$(SCAN_DIR)/bad.v \
 		$(OPENROAD) scripts/write_netlist.tcl > $(SCAN_DIR)/bad_netlist.log 2>&1
 	@if $(call scan_shift,$(SCAN_DIR)/bad.v,shift_bad); then \
 		echo "scan-shift-bad: the broken chain passed"; exit 1; \
 	fi; \
 	echo "scan-shift-bad: refused as expected"
+
+# Version 2's netlist shifted with the lengths that release 1.2's stitching printed must
+# fail, since the ECO added flops to the chains.
+.PHONY: scan-shift-release-lengths
+RELEASE_SCAN_LENGTHS = $$(grep -oE "chain [0-9]+ has [0-9]+" build/flow/global_place.log | awk '{printf "+length%s=%s ", $$2, $$4}')
+scan-shift-release-lengths: $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv scripts/scan_macros.v
+	@if $(call scan_shift,$(BUILD)/final.v,shift_release_lengths,$(RELEASE_SCAN_LENGTHS)); then \
+		echo "scan-shift-release-lengths: the release's lengths passed"; exit 1; \
+	fi; \
+	echo "scan-shift-release-lengths: refused as expected"
 
 # Workload activity of a layout netlist
 # The bench's workload run on the database's netlist, with the SRAM models' undefined read
@@ -235,19 +287,18 @@ scan-shift-bad: $(BUILD)/final.odb $(SCAN_DIR)/cells.v scripts/scan_shift_tb.sv 
 # counts its duration from time zero, so the duration is cut to the window, and only the
 # bench's hierarchy is kept, since OpenSTA reads one top instance.
 POWER_DIR := $(BUILD)/power
-BENCH_SOURCES := tb/cce_model_pkg.sv tb/lalibela_cce_tb.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+BENCH_SOURCES := $(addprefix $(SOURCE_DIR)/,tb/cce_model_pkg.sv tb/lalibela_cce_tb.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv)
 $(BUILD)/%_workload.saif: $(BUILD)/%.odb $(SCAN_DIR)/cells.v scripts/power_trace.sv $(BENCH_SOURCES)
 	@mkdir -p $(POWER_DIR)/$*
 	FLOW_DB=$< FLOW_NETLIST=$(POWER_DIR)/$*/netlist.v $(OPENROAD) scripts/write_netlist.tcl > $(POWER_DIR)/$*/netlist.log 2>&1
-	$(MAKE) -f tests/bench.mk run-workload
+	$(BENCH_MAKE) run-workload
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFOUR_STATE --x-assign 0 --x-initial 0 \
 		--trace-saif --trace-underscore --output-split 5000 --output-split-cfuncs 1000 \
-		--timescale 1ns/1ps --top-module lalibela_cce_tb -Irtl --Mdir $(POWER_DIR)/$*/obj \
-		rtl/cce_pkg.sv $(POWER_DIR)/$*/netlist.v $(SCAN_DIR)/cells.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
-		tb/cce_model_pkg.sv tb/lalibela_cce_tb.sv scripts/power_trace.sv > $(POWER_DIR)/$*/build.log 2>&1 \
+		--timescale 1ns/1ps --top-module lalibela_cce_tb -I$(SOURCE_DIR)/rtl --Mdir $(POWER_DIR)/$*/obj \
+		$(SOURCE_DIR)/rtl/cce_pkg.sv $(POWER_DIR)/$*/netlist.v $(SCAN_DIR)/cells.v $(BENCH_SOURCES) scripts/power_trace.sv > $(POWER_DIR)/$*/build.log 2>&1 \
 		|| { tail -20 $(POWER_DIR)/$*/build.log; exit 1; }
-	@from=$$(awk '$$1 == "FIGURE" && $$2 == "workload_from_ns" {print $$3}' build/bench/workload.log); \
-	test -n "$$from" || { echo "workload: no window in build/bench/workload.log"; exit 1; }; \
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "workload_from_ns" {print $$3}' $(BENCH_DIR)/workload.log); \
+	test -n "$$from" || { echo "workload: no window in $(BENCH_DIR)/workload.log"; exit 1; }; \
 	$(POWER_DIR)/$*/obj/Vlalibela_cce_tb +test=workload +period_ns=1.25 +from_ns=$$from \
 		+saif=$(POWER_DIR)/$*/raw.saif > $(POWER_DIR)/$*/workload.log 2>&1; \
 	grep -q '^BENCH PASS$$' $(POWER_DIR)/$*/workload.log || { tail $(POWER_DIR)/$*/workload.log; exit 1; }; \
@@ -449,10 +500,10 @@ SIGNOFF_CONFIG := signoff/lalibela_cce.toml
 SIGNOFF_OUT := build/signoff
 
 bench:
-	$(MAKE) -f tests/bench.mk bench
+	$(BENCH_MAKE) bench
 
 xcheck:
-	$(MAKE) -f tests/bench.mk xcheck xcheck-fault
+	$(BENCH_MAKE) xcheck xcheck-fault
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -460,17 +511,49 @@ signoff-function:
 signoff-early: $(BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out $(SIGNOFF_OUT)/early
 
-# Full sign-off: every stage to GDS, the sign-off command, then the project's own scripts
+# Version 2
+# The frozen sources are copied and patched; a file whose content is unchanged keeps its
+# date, so the bench is not rebuilt for nothing.
+V2 := build/v2
+V2_SOURCE := $(V2)/src
+V2_MAKE = $(MAKE) VERSION2=1 BUILD=$(V2)/flow LIBRARY_BUILD=build/flow DESIGN_JSON=eco/design.json \
+	SOURCE_DIR=$(V2_SOURCE) BENCH_DIR=$(V2)/bench VIEWS=$(V2)/views SIGNOFF_CONFIG=$(SIGNOFF_V2_CONFIG)
+SIGNOFF_V2_CONFIG := signoff/lalibela_cce_v2.toml
+.PHONY: version2-source version2 version2-function version2-bench
+version2-source:
+	@rm -rf $(V2)/patching && mkdir -p $(V2)/patching $(V2_SOURCE)
+	@cp -r rtl tb tests $(V2)/patching/
+	@patch -d $(V2)/patching -p1 -s --no-backup-if-mismatch < eco/version2.patch
+	@rsync -rc --delete $(V2)/patching/ $(V2_SOURCE)/ && rm -rf $(V2)/patching
+	@echo "version2: patched copy in $(V2_SOURCE)"
+
+# Version 2 to GDS and its hand-off views, on release 1.2's final database
+version2: version2-source $(BUILD)/final.gds
+	$(V2_MAKE) views
+
+version2-bench: version2-source
+	$(V2_MAKE) bench xcheck
+
+version2-function: version2-source
+	signoff run $(SIGNOFF_V2_CONFIG) --only lock,design,bench,coverage,mutants --out $(V2)/signoff/function
+
+# Full sign-off: every stage to GDS for both versions, the sign-off command on each
+# configuration, then the project's own scripts on each layout
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-floorplan-final clock-report clock-report-bad vt-report vt-report-bad recover-shift recover-shift-bad \
+	scan-shift scan-shift-bad check-views check-views-bad flat-timing flat-timing-bad xcheck power-report
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) check-floorplan-final clock-report clock-report-bad vt-report vt-report-bad recover-shift recover-shift-bad scan-shift scan-shift-bad check-views check-views-bad flat-timing flat-timing-bad xcheck || status=1; \
+	$(MAKE) version2 || exit 1; status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_V2_CONFIG) -j $(SIGNOFF_JOBS) --out $(V2)/signoff/full || status=1; \
+	$(MAKE) $(OWN_CHECKS) || status=1; \
+	$(V2_MAKE) $(OWN_CHECKS) scan-shift-release-lengths || status=1; \
 	exit $$status
 
 # The CI suite, as the README gives it
-test: bench xcheck signoff-function ci-flow signoff-early
+test: bench xcheck signoff-function version2-bench version2-function ci-flow signoff-early
 	@echo "test: every CI step passed"
 
 FORCE:

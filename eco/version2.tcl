@@ -1,0 +1,392 @@
+# Version 2 as a functional ECO on release 1.2's final database
+# The patch (eco/netlist_patch.py) lists the new registers, the logic copied from the
+# resynthesized netlist in front of them, the two registers whose next state changed and
+# the two output ports that the new registers drive. Every routed cell stays where it is:
+# fill is taken out, the new cells are legalized with the rest locked, the new flops join
+# the clock tree at its nearest leaf of their own clock gate and the scan chains by
+# eco/version2_scan.tcl, and the changed nets are routed by flow/eco_route.tcl.
+source flow/open.tcl
+package require json
+set out_dir $::env(FLOW_OUT)
+read_db $::env(FLOW_BASE_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set handle [open $::env(FLOW_PATCH)]
+set patch [json::json2dict [read $handle]]
+close $handle
+
+# Cells as routed
+proc cell_count {} {
+    global block
+    set cells 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} {
+            incr cells
+        }
+    }
+    return $cells
+}
+remove_fillers
+set cells_before [cell_count]
+set handle [open $out_dir/eco_routed_cells.txt w]
+puts $handle $cells_before
+close $handle
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set routed_nets [$net getName] [net_pins $net]
+    }
+}
+set routed_cells {}
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [$inst getPlacementStatus]
+}
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_adjustment
+global_route -start_incremental
+
+# Nets of the patch
+# A patch net that drives an output port takes the place of the port's constant: the
+# tie cell goes, and the buffer that synthesis put between it and the port stays.
+set aliases {}
+set removed_cells {}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+foreach entry [dict get $patch ports] {
+    set port [dict get $entry port]
+    set constant_net [[$block findBTerm $port] getNet]
+    set driver [net_driver $constant_net]
+    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        set constant_net [[$driver findITerm A] getNet]
+        set driver [net_driver $constant_net]
+    }
+    if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]} {
+        error "$port is not driven by a tie cell"
+    }
+    lappend removed_cells "[$driver getName] ([[$driver getMaster] getName], the constant of $port)"
+    odb::dbInst_destroy $driver
+    dict set aliases [dict get $entry net new] $constant_net
+}
+
+proc patch_net {reference} {
+    global block aliases
+    if {[dict exists $reference old]} {
+        set net [$block findNet [dict get $reference old]]
+        if {$net eq "NULL"} {
+            error "released net [dict get $reference old] not found"
+        }
+        return $net
+    }
+    set name [dict get $reference new]
+    if {[dict exists $aliases $name]} {
+        return [dict get $aliases $name]
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+proc find_master {name} {
+    global db
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+        error "no master $name"
+    }
+    return $master
+}
+
+# Logic cells
+set new_cells {}
+foreach cell [dict get $patch cells] {
+    set inst [odb::dbInst_create $block [find_master [dict get $cell master]] [dict get $cell name]]
+    dict for {pin reference} [dict get $cell pins] {
+        [$inst findITerm $pin] connect [patch_net $reference]
+    }
+    lappend new_cells $inst
+}
+
+# Flops
+# Each register of the resynthesized netlist becomes the scan flop of the same drive
+# and threshold voltage, as the release's flops did.
+set new_flops {}
+set flop_gates {}
+foreach flop [dict get $patch flops] {
+    regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} [dict get $flop master] -> drive vt
+    set name [dict get $flop name]
+    set inst [odb::dbInst_create $block [find_master SDFHx${drive}_ASAP7_75t_$vt] $name]
+    [$inst findITerm D] connect [patch_net [dict get $flop D]]
+    [$inst findITerm QN] connect [patch_net [dict get $flop QN]]
+    dict set flop_gates $name [dict get $flop clock_gate]
+    lappend new_flops $inst
+    lappend new_cells $inst
+}
+
+# Registers whose next state changed
+set swept_nets {}
+foreach entry [dict get $patch rewired] {
+    set inst [$block findInst [dict get $entry inst]]
+    set iterm [$inst findITerm [dict get $entry pin]]
+    lappend swept_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [patch_net [dict get $entry net]]
+}
+
+# Dead logic
+# The released cone of a rewired register input is removed cell by cell from the
+# register backward, as long as a cell's output drives nothing.
+while {[llength $swept_nets]} {
+    set net [lindex $swept_nets 0]
+    set swept_nets [lrange $swept_nets 1 end]
+    if {[llength [$net getBTerms]]} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq ""} {
+        continue
+    }
+    if {[regexp {^(SDF|DFF|ICG|fakeram)} [[$driver getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend swept_nets [$iterm getNet]
+        }
+    }
+    lappend removed_cells "[$driver getName] ([[$driver getMaster] getName], dead after the rewire)"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+
+# Placement targets
+# A new cell starts at the mean of the cells on its released nets and of its new
+# neighbours; a new flop also at the released flop of the next lower bit of its register.
+proc anchor_of {inst} {
+    global block
+    set name [$inst getName]
+    if {[regexp {^(.*)\\\[([0-9]+)\\\]_reg$} $name -> base bit]} {
+        for {set lower [expr {$bit - 1}]} {$lower >= 0} {incr lower -1} {
+            set neighbour_name "$base\\\[$lower\\\]_reg"
+            set neighbour [$block findInst $neighbour_name]
+            if {$neighbour ne "NULL" && [dict exists $::routed_cells $neighbour_name]} {
+                return [$neighbour getLocation]
+            }
+        }
+    }
+    return {}
+}
+proc released_points {inst} {
+    global routed_cells
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {[dict exists $routed_cells [$other_inst getName]] && [$other_inst getPlacementStatus] ne "NONE"} {
+                lappend points [$other_inst getLocation]
+                break
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
+        }
+    }
+    return $points
+}
+set positions {}
+set fixed_points {}
+foreach inst $new_cells {
+    set points [released_points $inst]
+    set anchor [anchor_of $inst]
+    if {[llength $anchor]} {
+        lappend points $anchor $anchor $anchor
+    }
+    dict set fixed_points [$inst getName] $points
+    if {[llength $points] == 0} {
+        set points [list [list [expr {[[$block getCoreArea] xMax] / 2}] [expr {[[$block getCoreArea] yMax] / 2}]]]
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    dict set positions [$inst getName] [list $x $y]
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $new_cells {
+        set points [dict get $fixed_points [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] eq "CLOCK"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {$other_name ne [$inst getName] && [dict exists $positions $other_name]} {
+                    lappend points [dict get $positions $other_name]
+                }
+            }
+        }
+        if {[llength $points]} {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            dict set positions [$inst getName] [list $x $y]
+        }
+    }
+}
+
+# Legalization
+# The routed cells are locked, so that only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach inst $new_cells {
+    lassign [dict get $positions [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set microns [$block getDbUnitsPerMicron]
+set moved 0.0
+foreach inst $new_cells {
+    lassign [dict get $positions [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    set moved [expr {max($moved, (abs($placed_x - $x) + abs($placed_y - $y)) / $microns)}]
+}
+puts [format "eco: %d logic cells and %d flops placed, at most %.1f um from their targets" \
+    [expr {[llength $new_cells] - [llength $new_flops]}] [llength $new_flops] $moved]
+
+# Clock and scan enable
+# A new flop takes the leaf of its own clock gate whose driver lies nearest, among the
+# leaves that already clock flops, so the tree gets no new buffer and the leaf's polarity
+# is the flops'. Its scan enable is that of the nearest flop on the same leaf.
+proc clock_leaves {net} {
+    set leaves {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr flops
+        } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[clock_leaves [$output getNet]]
+                }
+            }
+        }
+    }
+    if {$flops > 0} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+proc distance {inst other} {
+    lassign [$inst getLocation] x y
+    lassign [$other getLocation] other_x other_y
+    return [expr {abs($x - $other_x) + abs($y - $other_y)}]
+}
+foreach inst $new_flops {
+    set gate [$block findInst [dict get $flop_gates [$inst getName]]]
+    if {$gate eq "NULL"} {
+        error "clock gate [dict get $flop_gates [$inst getName]] not found"
+    }
+    set best ""
+    foreach leaf [clock_leaves [[$gate findITerm GCLK] getNet]] {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set length [distance $inst [$iterm getInst]]
+                if {$best eq "" || $length < [lindex $best 0]} {
+                    set best [list $length $leaf [$iterm getInst]]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "[$gate getName] has no leaf that clocks flops"
+    }
+    lassign $best length leaf driver
+    [$inst findITerm CLK] connect $leaf
+    set nearest ""
+    foreach iterm [$leaf getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $inst && [string match SDFH* [[$other getMaster] getName]]} {
+            if {$nearest eq "" || [distance $inst $other] < [distance $inst $nearest]} {
+                set nearest $other
+            }
+        }
+    }
+    [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+    puts [format "eco: %s on %s, %.1f um from its driver %s" [$inst getName] [$leaf getName] \
+        [expr {double($length) / $microns}] [$driver getName]]
+}
+
+# Scan chains
+source eco/version2_scan.tcl
+
+# Nets to route
+# The nets whose pins changed lose their wires; the new ones have none.
+set changed_nets 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net])} {
+        incr changed_nets
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+
+set handle [open $out_dir/version2_changes.txt w]
+puts $handle "cells added [expr {[llength $new_cells]}]"
+puts $handle "cells removed [llength $removed_cells]"
+foreach line $removed_cells {
+    puts $handle "  $line"
+}
+puts $handle "nets to route $changed_nets"
+close $handle
+puts "eco: [llength $new_cells] cells added ([llength $new_flops] flops), [llength $removed_cells] removed, $changed_nets nets to route"
+foreach line $removed_cells {
+    puts "eco: removed $line"
+}
+write_db $out_dir/eco_placed.odb
