@@ -194,3 +194,58 @@ the latency of 7 or 8 cycles, the ``axi_clk`` waveform and ``axi_phase``, timed 
 shift through the divider's gate, the outline against the macros and lane columns, pin density on each edge, the
 loop inside its own pipeline, the 350 ps tree over the die, IR drop with the stated macro powers, the Vt shares
 given the loop's slack, and eight scan chains of about 1,200 flip-flops at 100 MHz.
+
+Version 2
+---------
+
+Version 2 adds rate-bound flags to the update word as a functional ECO on release 1.2. Its plan was reviewed in
+the same way, against the requirements, the plan and release 1.2 as built. The flags were worked through for
+back-to-back events of one flow, flows spread over the lanes, a full output queue with the skid register in use, a
+profile committed while an event is in flight, a flow's first event, CNPs, RTT samples above and below the
+target, timer steps, dropped timer events, ``rate_min`` above ``rate_max`` and a reset of each domain, and gave
+the right bits in every case. The faults that held are in how the ECO meets the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 30 24 20
+
+   * - Fault
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - The scan-shift test reads release 1.2's chain lengths
+     - medium
+     - The lengths were read from the global-placement log, which the ECO does not run again. A chain that gains k
+       flops delivers each bit k shift cycles later and through k more inverting outputs, so the test fails on
+       random data
+     - The scan-shift test reads the chain lengths that the floorplan check traces on the final layout
+     - ``scan-shift`` and ``scan-shift-bad`` on the version-2 layout, and ``scan-shift-release-lengths``, which
+       shifts version 2's netlist with release 1.2's lengths and must fail
+   * - The new flops unbalance the scan chains
+     - medium
+     - The chains are bands by x, and the lanes' output-queue entries are placed beside the merge, so all 28 new
+       flops fall in the east band (chain 7). That chain gains 28 flops and the others none, while the floorplan
+       check allows the chains to differ by one
+     - ``eco/version2_scan.tcl`` hands boundary flops westward from chain to chain with short restitches until
+       the chains are within one flop, and shift-mode hold is repaired on the new hops. The check stays as it is
+     - ``check-floorplan-final`` on the version-2 layout, shift-mode hold in version 2's sign-off
+   * - The tie cells of ``upd_data[59:58]`` break the frozen placement
+     - low
+     - Synthesis of version 1 drives each constant output bit from its own ``TIELOx1``. The new output flops take
+       their place, so ``frozen`` reads the two tie cells as removed. The two read-data registers of the
+       ``CONFIG`` version bits are rewired, which leaves their old input cones unused, and fill is taken out
+       where the new cells go
+     - The ``[frozen]`` table of ``signoff/lalibela_cce_v2.toml`` lists the two tie cells, the cells of the two
+       rewired register cones and the fill under ``except``, with the reason
+     - Sign-off ``frozen`` on the version-2 configuration
+   * - The cell estimate is below its own floor
+     - low
+     - Six 24-bit equality compares need at least 30 cells each, so with 28 flops and about 60 gates of muxing
+       the change needs at least 268 cells before hold buffers, and a bound of about 250 cells added fails
+     - The bound on cells added is the patch's new logic, counted in the resynthesized netlist, plus a stated
+       allowance for hold buffers
+     - Sign-off ``goals`` (``cells_added``) on the version-2 configuration
+
+The plan also placed ``CONFIG`` in the register port's read mux. It is formed in the profile block's read mux,
+as the specification's section "Units" says.

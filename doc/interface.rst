@@ -6,6 +6,10 @@ window updates on a 64-bit valid/ready stream to the transmit scheduler. An AXI4
 parameter profiles, a tick divider and status counters. This page gives everything that is seen at the ports
 and registers. The laws that turn an event into an update are in the specification, section "Laws".
 
+There are two versions of the block. Version 1 is release 1.2. Version 2 adds two rate-bound flags to the update
+word, and its ``CONFIG`` register reads 2 as the version. Every other port, field and register, the latency and
+the throughput are the same in both.
+
 Ports
 -----
 
@@ -154,9 +158,12 @@ Update word
    * - 60
      - ``decay``
      - The EWMA decay was applied (decay timer)
-   * - 59:58
-     - zero
-     - 
+   * - 59
+     - ``rate_at_max``
+     - Set in version 2 when the rate equals ``rate_max`` of the event's profile fields. Zero in version 1
+   * - 58
+     - ``rate_at_min``
+     - Set in version 2 when the rate equals ``rate_min`` of the event's profile fields. Zero in version 1
    * - 57:48
      - ``flow_id``
      - Bits 9:0 of the flow ID
@@ -169,6 +176,34 @@ Update word
 
 Every well-formed event gives exactly one update. A timer event gives an update only when it applies a step,
 and its cause is 3.
+
+Rate-bound flags
+^^^^^^^^^^^^^^^^
+
+In version 2, ``rate_at_max`` is set when the update's rate (bits 47:24) equals ``rate_max``, and ``rate_at_min``
+when it equals ``rate_min``. The bounds are the active profile fields that the event captured when it issued,
+which are the same values that its clamp used. A profile committed while the event is in flight therefore changes
+neither its rate nor its flags, and the new bounds apply from the first event that issues after the commit. Every
+update carries the flags, whatever its cause. A dropped timer event gives no update and so no flags.
+
+Each bit is the equality of the rate with its own bound. When ``rate_min`` equals ``rate_max``, both bits are set
+whenever the rate is that value. When ``rate_min`` is above ``rate_max``, the clamp returns one of the two bounds,
+so only one bit is set (``rate_at_min`` when the rate before the clamp was below ``rate_min``, ``rate_at_max``
+otherwise).
+
+Version 1 drives both bits to zero on every update. A scheduler that may be paired with either version should read the
+version field of ``CONFIG`` before it uses the flags, because a zero in version 1 says nothing about the bounds.
+
+Examples under the reset profile (``rate_min`` 4,096, ``rate_max`` 12,800,000):
+
+- A flow at 12,800,000 gets an ACK that applies the increase step. The target saturates at ``rate_max`` and the
+  rate stays at 12,800,000, so ``rate_at_max`` is set.
+- The increase step takes the mean of rate and target and truncates it, so a rate that climbs back from below by
+  increase steps stops one LSB short of ``rate_max`` (12,799,999), and ``rate_at_max`` stays clear.
+- A flow at 5,000 with ``alpha`` = 1,023 gets a CNP. The law gives 5,000 - (5,000 x 1,023 >> 11) = 2,503, which
+  the clamp raises to 4,096, so ``rate_at_min`` is set.
+- With a profile whose ``rate_min`` and ``rate_max`` are both 1,600,000 (50 Gb/s), every update of a flow on it
+  has the rate 1,600,000 and both bits set.
 
 Number formats
 --------------
@@ -223,8 +258,8 @@ ignored. Bits that a table does not list read as zero and ignore writes.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00000301
-     - Bits 7:0 version (1), bits 11:8 ``LANES``
+     - 0x00000302, or 0x00000301 in version 1
+     - Bits 7:0 version (2, or 1 in version 1), bits 11:8 ``LANES``
    * - 0x008
      - ``TICK``
      - RW
@@ -354,9 +389,9 @@ Where requests meet
      - No effect on the lanes until the profile is committed
    * - A profile is committed while events use it
      - The active copy changes at one core clock edge. An event issued before that edge uses every old field, and
-       an event issued after it every new field. An event accepted at the event port in or after the cycle in
-       which ``s_axi_bvalid`` of the commit rises uses the new fields, and an event whose update was presented
-       before ``s_axi_awvalid`` of the commit rose uses the old ones
+       an event issued after it every new field, for its rate-bound flags as for its clamp. An event accepted at
+       the event port in or after the cycle in which ``s_axi_bvalid`` of the commit rises uses the new fields, and
+       an event whose update was presented before ``s_axi_awvalid`` of the commit rose uses the old ones
    * - ``COMMIT`` with several bits set
      - Every named profile is copied at the same edge
    * - A counter is cleared in a cycle in which it also counts

@@ -5,10 +5,12 @@ Lalibela-CCE is the congestion-control update engine of a 400 Gb/s RDMA NIC. For
 law, in the style of DCQCN, and a delay law on the round-trip time. Events from the receive pipeline (ACK, CNP,
 RTT sample) and the engine's own timers change a flow's state, and each change is sent to the transmit
 scheduler as a rate and window update. The block is one flat ASAP7 macro at 800 MHz with three update lanes and
-six SRAM macros. The NIC carries two instances, one per port.
+six SRAM macros. The NIC carries two instances, one per port. Version 2 adds two rate-bound flags to every update
+and is made as a functional ECO on release 1.2.
 
 The ports, word formats and registers are in the interface page. This page gives the laws, the pipeline, the
-timers, the resets and clocks, and the floorplan, with the sizes and margins behind them.
+timers, the resets and clocks, and the floorplan, with the sizes and margins behind them, and how version 2 is
+built.
 
 Units
 -----
@@ -29,7 +31,7 @@ Units
    * - Update lane (3)
      - ``cce_lane``
      - Two-entry input queue, profile select and delay factor, slot control and credits, tag compare, forwarding,
-       both laws, write-back, memory clear, four-entry output queue
+       both laws, write-back, memory clear, four-entry output queue, rate-bound flags (version 2)
    * - Timer scanner (3)
      - ``cce_timer_scan``
      - Walks the lane's 256 timer words and issues timer events
@@ -41,7 +43,8 @@ Units
      - AXI4-Lite slave on ``axi_clk``
    * - Profiles
      - ``cce_profiles``
-     - Shadow and active copies of eight profiles, commit, ``TICK`` and time, status counters
+     - Shadow and active copies of eight profiles, commit, ``TICK`` and time, status counters, the register read
+       mux (``ID`` and ``CONFIG`` are formed there)
    * - Wrappers
      - ``cce_sram_state``, ``cce_sram_timer``, ``cce_clock_gate``, ``cce_reset_sync``, ``cce_clock_div``
      - The only modules that name kit cells or macros
@@ -102,7 +105,9 @@ Saturation and write-back
    field that the law did not change keeps its value from ``s`` before the clamp. So a flow moved to another
    profile is brought into that profile's bounds by its next event. The event's profile index is stored in both
    words, ``s.valid`` and ``t.armed`` are set, and an ACK, CNP or RTT sample sets ``t.last = now``. The update
-   carries the stored rate and window, the cause, and whether an increase step or a decay was applied.
+   carries the stored rate and window, the cause, and whether an increase step or a decay was applied. In version
+   2 it also carries the rate-bound flags, which compare the stored rate with the ``rate_min`` and ``rate_max``
+   that the clamp used.
 
 Deadlines are compared with wrap-safe arithmetic. A deadline ``d`` is due when bit 19 of ``(now - d) mod 2^20``
 is zero, which means ``now`` has reached ``d`` and is less than half the range past it.
@@ -153,7 +158,8 @@ of its read slots for its scanner.
    * - 5
      - The result register, which an E1 starting now may take in place of the SRAM data
    * - 6
-     - The SRAM write of the result, and the update in the lane's output queue
+     - The SRAM write of the result, and the update in the lane's output queue (with its rate-bound flags in
+       version 2)
    * - 7
      - The merge's output register, with ``upd_valid`` high
 
@@ -172,6 +178,17 @@ by the delay factor, and both operands of the CNP product can come from the resu
 the event and its profile, so its terms (the excess over the target, the gain and the limit) are captured at issue
 and the factor itself is formed in the read cycle, ready for E1.
 
+Rate-bound flags
+^^^^^^^^^^^^^^^^
+
+In version 2 each lane forms the two flags in the cycle after the result stage, from the result register's rate
+and the carry-save register's two rate bounds, and writes them into the output queue at edge 6 with the rest of
+the update. The carry-save register loads only in write cycles, and the result register loads at the edge after
+it, so in that cycle the carry-save register still holds the event's own bounds. The lane asserts this
+(``bounds_held``). Nothing is added to the loop's E2 path. The only effect of the compares on the loop is their
+load on the result register's rate outputs, which start the forwarding path. The flags take two more bits in
+each of the four output-queue entries, on the entries' own clock gates, and in the queue's read mux.
+
 Output credits
 ^^^^^^^^^^^^^^
 
@@ -188,6 +205,10 @@ Output merge
 The merge takes one update per cycle from the lanes whose output queue holds one, round-robin from the lane after
 the last one served, whatever the update's cause. So no lane's head waits more than ``LANES`` - 1 other
 updates, and a timer update cannot hold back an event update behind it for long.
+
+In version 2, update bits 59:58 pass through the merge's grant mux, skid register and output register like the
+rest of the word. In version 1 those bits are constant zero, so synthesis removes them from the merge and drives
+the two port pins from tie cells.
 
 Timers
 ------
@@ -443,3 +464,32 @@ and FF timed after every pass. A swapped cell goes back where a nearby pin's sle
 Liberty's 320 ps less 3%), and a pass that takes a worst slack under its floor, or adds slew misses, goes back
 whole. SLVT must end at most 32% and RVT at least 35% of cells. The cells on the same-flow loop are the ones it
 must leave fast.
+
+Version 2
+---------
+
+Version 2 is made as a functional ECO on release 1.2, because the NIC top already integrates that release. Its
+RTL change is the rate-bound flags in the lanes and the merge (see "The lane pipeline") and ``VERSION`` 2, which
+reaches ``CONFIG`` in the profile block's read mux.
+
+The frozen RTL of release 1.2 stays in ``rtl/``, and its testbench and flow stay as they are, so ``make signoff``
+still rebuilds release 1.2. Version 2's changes to the RTL, the reference model and the testbench are a patch,
+``eco/version2.patch``, that make applies to a copy in ``build/v2/src``.
+
+The layout starts from release 1.2's final database. ``eco/netlist_patch.py`` compares the resynthesized netlist
+of the patched copy with release 1.2's final netlist and lists the new flops, the new logic in front of them, the
+two read-data registers whose next state changed (the ``CONFIG`` version bits) and the two output ports that the
+new flops now drive. ``eco/version2.tcl`` applies that patch. It takes out fill, places the new cells in the free
+space next to their loads with every routed cell fixed, joins each new flop to the nearest leaf of its own clock
+gate, which release 1.2 already has, and removes the two tie cells of ``upd_data[59:58]``. Within that session
+``eco/version2_scan.tcl`` stitches the new flops into the scan chains and hands boundary flops westward from
+chain to chain with short restitches, until the chains are balanced within one flop again. The release's ECO
+router then routes the changed nets. The routed result goes through release 1.2's timing ECO, leakage recovery
+and finish stages, and ``make version2`` builds it to GDS and the hand-off views.
+
+Version 2 has its own sign-off configuration, ``signoff/lalibela_cce_v2.toml``, with the same locked limits. It
+names the patched RTL and its resynthesized netlist, no longer allows ``upd_data[59:58]`` as constant outputs, and
+holds the ports, pins, pin order, outline and placement to release 1.2's final database in its ``[frozen]``
+table. Its own goals bound the cells added, the nets rerouted and the cells moved. The project's own scripts run
+on the version-2 layout as on release 1.2, and the scan-shift test reads the chain lengths that the floorplan
+check traces on the final layout.
