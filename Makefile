@@ -516,8 +516,13 @@ signoff-early: $(BUILD)/global_place.odb
 # date, so the bench is not rebuilt for nothing.
 V2 := build/v2
 V2_SOURCE := $(V2)/src
+# Its detailed routes run on a pinned count of their own, 14 threads, so that they repeat
+# whatever ROUTE_THREADS the release build was given (the router's result follows its
+# thread count).
+V2_ROUTE_THREADS := 14
 V2_MAKE = $(MAKE) VERSION2=1 BUILD=$(V2)/flow LIBRARY_BUILD=build/flow DESIGN_JSON=eco/design.json \
-	SOURCE_DIR=$(V2_SOURCE) BENCH_DIR=$(V2)/bench VIEWS=$(V2)/views SIGNOFF_CONFIG=$(SIGNOFF_V2_CONFIG)
+	SOURCE_DIR=$(V2_SOURCE) BENCH_DIR=$(V2)/bench VIEWS=$(V2)/views SIGNOFF_CONFIG=$(SIGNOFF_V2_CONFIG) \
+	ROUTE_THREADS=$(V2_ROUTE_THREADS)
 SIGNOFF_V2_CONFIG := signoff/lalibela_cce_v2.toml
 .PHONY: version2-source version2 version2-function version2-bench
 version2-source:
