@@ -354,7 +354,7 @@ views: $(BUILD)/final.gds $(SHIFT_LIB_DIR)/.unpacked
 				grep -v "^set_driving_cell" $(VIEWS)/lalibela_cce_func_$$corner.sdc > $(BUILD)/views_model_$$corner.sdc || exit 1; \
 			fi; \
 			log=$(BUILD)/views_$${view}_$$corner.log; \
-			library_dir=$(BUILD)/lib; if [ $$view = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
+			library_dir=$(FLOW_LIB_DIR); if [ $$view = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
 			FLOW_LIB_DIR=$$library_dir FLOW_CORNER=$$corner FLOW_VIEW=$$view FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef \
 				FLOW_SDC=$(BUILD)/views_model_$$corner.sdc FLOW_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
 				|| { tail -20 $$log; exit 1; }; \
@@ -376,7 +376,7 @@ define check_views
 	if [ $$status -ne 0 ] || ! grep -q "^check: 0 failures" $$log; then failed="$$failed abstract"; fi; \
 	for corner in $(3); do for mode in $(4); do \
 		log=$(2)_$${mode}_$$corner.log; \
-		library_dir=$(BUILD)/lib; if [ $$mode = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
+		library_dir=$(FLOW_LIB_DIR); if [ $$mode = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
 		FLOW_LIB_DIR=$$library_dir FLOW_CHECK=timing FLOW_VIEWS=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
 			$(STA) scripts/check_views.tcl > $$log 2>&1; \
 		status=$$?; grep "^check" $$log; \
@@ -411,7 +411,7 @@ FLAT_OUT := $(BUILD)/flat_timing
 define flat_timing
 	failed=""; rm -rf $(2) && mkdir -p $(2); \
 	for mode in $(4); do for corner in $(3); do \
-		library_dir=$(BUILD)/lib; if [ $$mode = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
+		library_dir=$(FLOW_LIB_DIR); if [ $$mode = shift ]; then library_dir=$(SHIFT_LIB_DIR); fi; \
 		for view in block top; do \
 			log=$(2)/$${view}_$${mode}_$$corner.log; \
 			FLOW_LIB_DIR=$$library_dir FLOW_VIEWS=$(1) FLOW_FLAT_OUT=$(2) FLOW_FLAT_VIEW=$$view FLOW_MODE=$$mode \
@@ -431,10 +431,10 @@ flat-timing: $(SHIFT_LIB_DIR)/.unpacked
 # The second instance read without its parasitics must be refused (tests/cases/flat_bad.tcl).
 flat-timing-bad: $(SHIFT_LIB_DIR)/.unpacked
 	@rm -rf $(FLAT_OUT)_bad && mkdir -p $(FLAT_OUT)_bad
-	@FLOW_LIB_DIR=$(BUILD)/lib FLOW_VIEWS=$(VIEWS) FLOW_FLAT_OUT=$(FLAT_OUT)_bad FLOW_FLAT_VIEW=block FLOW_MODE=func \
+	@FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_VIEWS=$(VIEWS) FLOW_FLAT_OUT=$(FLAT_OUT)_bad FLOW_FLAT_VIEW=block FLOW_MODE=func \
 		FLOW_CORNER=ff $(STA) -threads $(THREADS) scripts/flat_timing.tcl > $(FLAT_OUT)_bad/block.log 2>&1 \
 		|| { tail -5 $(FLAT_OUT)_bad/block.log; exit 1; }
-	@$(call refuse,flat-timing-bad,FLOW_CHECK_EDIT=tests/cases/flat_bad.tcl FLOW_LIB_DIR=$(BUILD)/lib FLOW_VIEWS=$(VIEWS) \
+	@$(call refuse,flat-timing-bad,FLOW_CHECK_EDIT=tests/cases/flat_bad.tcl FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_VIEWS=$(VIEWS) \
 		FLOW_FLAT_OUT=$(FLAT_OUT)_bad FLOW_FLAT_VIEW=top FLOW_MODE=func FLOW_CORNER=ff $(STA) -threads $(THREADS) \
 		scripts/flat_timing.tcl,$(FLAT_OUT)_bad/top.log,tests/cases/flat_bad.tcl)
 

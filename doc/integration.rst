@@ -248,3 +248,23 @@ Test
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. ``scan_en`` opens every
 clock gate and ``test_mode`` routes both reset pins straight to the registers. Shift runs at 100 MHz. The chains
 invert, because ASAP7's scan flip-flop has only an inverted output.
+
+Version 2
+---------
+
+Version 2 (interface page, "Rate-bound flags") is made as a functional ECO on release 1.2's layout, so the outline,
+the pins, their order and every placed cell of release 1.2 stay where they are, and a top level that integrates
+release 1.2 keeps its floorplan. What changes for the NIC top:
+
+- ``upd_data[59]`` and ``upd_data[58]`` are driven by the merge's output register like the rest of the word. In
+  release 1.2 they are tied low. They carry the update port's 625 ps output budget, as every other ``upd_data``
+  bit does, and a top that timed them as constants must time them now.
+- ``CONFIG`` reads 0x00000302. A scheduler that may meet either version reads the version field before it uses
+  the flags.
+- The scan chains hold 28 more flops. They are balanced again within one flop, so each chain's length changes,
+  and a tester program for release 1.2 must take the lengths of version 2.
+
+``make version2`` writes version 2's hand-off set into ``build/v2/views/``, with the same files, names and
+corners as release 1.2's set in ``build/views/``, each timing file again in a session of its own. The cell of the
+abstract and of the timing models is still ``lalibela_cce``, so a top level reads one version or the other, not
+both.
