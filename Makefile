@@ -124,9 +124,9 @@ else
 # Version 2's routed start: release 1.2's final database with the functional patch,
 # placed and routed in a folder of its own, whose routed database and extraction then
 # take the place of the route stage's for the timing ECO, recovery and finish below.
-# New cells beside released flops can take a pin's access point, and the router then
-# stops on DRT-1231 at a net that the patch did not touch (run 020), so the route runs
-# up to three times, each with the wires of the nets that stopped it removed.
+# The router can stop on DRT-1231 at a net that the patch did not touch, as release
+# 1.2's own ECO route does at u_dispatch.fifo_words[946]_reg/SE (runs 018, 020), so the
+# route runs up to three times, each with the wires of the nets that stopped it removed.
 RELEASE_BUILD := build/flow
 FUNCTIONAL := $(BUILD)/functional
 $(BUILD)/patch.json: $(BUILD)/synth.v FORCE

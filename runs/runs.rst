@@ -10,6 +10,9 @@ SIGNOFF PASS with byte-identical databases, and ``signoff run --release`` on run
 rebuild on another machine did not repeat (run 016); release 1.0 was run 011, the flow of commit 069b53f
 (``runs/011_release.rst``).
 
+Version 2 (rate-bound flags) is a functional ECO on release 1.2's final database; run 020 rebuilt release 1.2 and
+ran the ECO's function checks and its first stage (``runs/020_version2.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -301,3 +304,16 @@ rebuild on another machine did not repeat (run 016); release 1.0 was run 011, th
      - 66,076 (sign-off count)
      - 9,138.5 (sign-off)
      - 018_release
+   * - 020
+     - 5aa7d26 to e653805 (version 2)
+     - 3
+     - release 1.2 rebuilt to GDS (``final.odb`` as run 018's); version 2's function checks (PARTIAL, 5 passed)
+       and its functional ECO on release 1.2's final database (285 cells added, 25 removed)
+     - +5.0 (release 1.2 rebuilt)
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 66,082 (release 1.2 rebuilt); version 2: 285 added, 25 removed before its timing ECO
+     - 
+     - 020_version2

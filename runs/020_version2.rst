@@ -1,0 +1,95 @@
+Run 020: version 2 as a functional ECO on release 1.2
+=====================================================
+
+Version 2 adds the rate-bound flags to update bits 59:58 and reads 2 in ``CONFIG``'s version field (interface
+page, "Rate-bound flags"). It is built as a functional ECO on release 1.2's final database: ``make version2``
+patches a copy of the frozen RTL and bench, resynthesizes it, derives the netlist patch, applies it on release
+1.2's ``final.odb`` and takes the result through the release's timing ECO, recovery, finish and views. The runs
+below are of commits 5aa7d26 to e653805 on one 15-core machine (Intel Xeon at 2.0 GHz; OpenROAD 26Q2, Yosys 0.69,
+OpenSTA 3.1.0), with the build folder empty at the start.
+
+Function
+--------
+
+The patch (``eco/version2.patch``) changes ``cce_pkg`` (the two bit positions, ``VERSION`` 2) and ``cce_lane``
+(the flags formed one cycle after the result stage from the result register's rate and the carry-save register's
+bounds, the assertion ``bounds_held``, two bits in each output-queue entry), and the bench: the model gives both
+flags bit for bit, every update is checked against them, a directed run ``bounds`` runs after ``laws`` in one
+bench run (``+test=laws,bounds``), and ``commit``, ``stalls``, ``races``, ``reset_core`` and ``reset_port`` gain
+flag cases. The merge needs no source change: the bits were constant in version 1 and synthesis now keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make version2-bench`` in the CI suite (clean clone of f6d7b12): 12 bench runs, four-state check, its fault
+     - 12 BENCH PASS, XCHECK PASS, the fault refused
+   * - ``signoff run signoff/lalibela_cce_v2.toml --only lock,design,bench,coverage,mutants -j 4``
+     - SIGNOFF PARTIAL, 5 passed: latency 8, spread 1,000, single flow 500, lines and branches 100%, mutants
+       96.7% (29 of 30), control 100%; 13 minutes
+   * - Release 1.2's RTL under version 2's bench (a design file naming ``rtl/`` with the patched bench)
+     - all 12 runs BENCH FAIL (``CONFIG`` reads 0x301, flags zero where the model sets them)
+   * - ``bench-faults`` on the patched copy: the release's nine faults and five new ones (``FLAG_SWAP``,
+       ``AT_MAX_ZERO``, ``AT_MIN_ZERO``, ``FLAG_PREVIOUS``, ``CONFIG_V1``)
+     - 12 of the 14 ran by this writing, each BENCH FAIL as it must; FLAG_PREVIOUS and CONFIG_V1 were still running
+
+The one surviving mutant is the release's: bit 2 of the dispatcher's per-lane count stuck at 0
+(``cce_dispatch.sv`` line 179), which only moves the slot in which a pending timer event issues. No mutant of the
+31 listed for the whole design (one set aside by rule) or the 20 for control fell in the new logic (none names the flags, their bounds or
+``VERSION`` in ``mutants.csv``).
+
+Release 1.2 rebuilt
+-------------------
+
+Version 2 starts from release 1.2's final database, so ``make views THREADS=8`` first rebuilt release 1.2 from the
+empty build folder with this run's Makefile (commit 5aa7d26 and later only add version 2's rules and variables;
+``rtl/``, ``flow/`` and ``constraints/`` are release 1.2's). Every stage printed run 018's lines (route -38.5 ps
+before the ECO, 502 swaps, 91 cells added by the ECO with one DRT-1231 retry at
+``u_dispatch.fifo_words[946]_reg/SE``, setup +5.0 ps, hold +9.8 ps at FF, 66,082 cells), and ``final.odb`` has run
+018's MD5 sum, 968e0b13e4c8a90c94b76845425679ef. This is the second processor on which the release repeats byte
+for byte: a rebuild of commit 6cb7ded on an Intel Xeon at 2.6 GHz gave the same sum and SIGNOFF PASS (28 passed).
+The sign-off command and the own scripts were not run again on this rebuild in this run.
+
+This machine is about half as fast as run 018's: synthesis to placement took 18 minutes, the tree 12, the route
+stage 160 (its detailed route on 8 threads alone about 125), the ECO 83 (two detailed routes), recovery 18 and
+finish 4, 4 hours 55 minutes to GDS against about 2 hours 25 minutes in run 018. Two CI runs of the suite (at
+lower priority) and version 2's function checks shared the machine during about 80 minutes of the placement,
+tree and route stages.
+
+Netlist patch
+-------------
+
+``eco/netlist_patch.py`` simulates release 1.2's ``final.v`` and version 2's resynthesized netlist on the same
+random values (registers, macros and ports matched by name, 256 rounds of 64 values, cells evaluated from their
+Liberty functions), matches each of version 2's nets to a released net that carries the same values, and copies
+what has no match::
+
+   patch: 28 registers added, 2 changed, 0 removed: s_axi_rdata\[0\]_reg s_axi_rdata\[1\]_reg
+   patch: 2 output ports changed: upd_data[58] upd_data[59]
+   patch: 257 logic cells and 28 flops to add, 51972 released nets matched by value
+
+The 257 logic cells are 71 ``XOR2x2`` and the AND-OR trees of the six 24-bit equality compares of each lane and
+the output queues' read muxes (22 kinds of cell). With the 28 flops that is 285 cells before any hold or slew
+buffer. The sign-off configuration's bound on cells added was set before the layout run from that count, 330:
+285 plus 45 for the timing ECO's buffers (the design review's fault 12).
+
+Functional ECO
+--------------
+
+``eco/version2.tcl`` on release 1.2's ``final.odb`` (MD5 968e0b13...)::
+
+   eco: 257 logic cells and 28 flops placed, at most 11.0 um from their targets
+   eco: scan chains as built 1113 1113 1114 1113 1113 1114 1113 1114
+   eco: scan chains 1116 1117 1117 1117 1117 1117 1117 1117, 28 flops added, 98 handed, longest new hop 67.55 um
+   eco: 285 cells added (28 flops), 25 removed, 936 nets to route
+
+Each new flop joined a leaf of its own clock gate 2.4 to 16.4 um from the leaf's driver. All 28 fall in the
+east band of chain 7 (the lanes' output-queue entries and the merge's output stand beside the merge), so the
+script handed 98 boundary flops westward, chain by chain (7 to 6, 6 to 5 and so on), with restitched hops of
+0.5 to 9.2 um from the flop to its new predecessor. The longest hop that the release's chains did not have is
+67.55 um; the log does not say which move made it (a handed flop's old neighbours joined, or an insertion). The 25 removed cells are the two
+``TIELOx1`` cells of ``upd_data[59:58]`` and the 23 cells of the two rewired read-data registers' old cones (ten
+of them the release's hold and placement buffers), each named in the stage log and listed under ``except`` in
+the ``[frozen]`` table. 936 nets lose their wires or are new, and the router takes them with every other wire
+kept.

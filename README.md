@@ -11,7 +11,7 @@ lanes, six SRAM macros and an AXI4-Lite register port on a divided 400 MHz clock
 folders (runs 018 and 019), each ran `make signoff` to GDS and gave SIGNOFF PASS: 28 checks passed, none open, with
 `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable. Every own script passed in both, the flat timing of two instances among them. The two builds
 wrote byte-identical databases at every stage (their GDS and SPEF differ only in time stamps). `signoff run --release` on run 018's layout gave SIGNOFF PASS, 29
-passed (`lock` and `record` compared). The SRAMs have typical views only, so every timing, power and IR figure that touches them is an estimate.
+passed (`lock` and `record` compared). The SRAMs have typical views only, so every timing, power and IR figure that touches them is an estimate. Version 2, the rate-bound flags as a functional ECO on release 1.2, is not signed off ("Version 2" below).
 
 ## Release 1.2
 
@@ -60,6 +60,38 @@ Release 1.2 closes with margins that cover that spread:
 The hand-off views are in `build/views/` and listed in `doc/integration.rst`. Release 1.1 (run 013, the flow of
 commit 93702a5) added leakage recovery by slack to release 1.0 (run 011, commit 069b53f); its record is
 `runs/013_release.rst`.
+
+## Version 2
+
+Version 2 adds two rate-bound flags to the update word, `rate_at_max` (bit 59) and `rate_at_min` (bit 58), and
+reads 2 in `CONFIG`'s version field (`doc/interface.rst`, "Rate-bound flags"); every other port, field and
+register, the latency and the throughput stay as in release 1.2. It is made as a functional ECO on release 1.2's
+final database, since the NIC top integrates that release: `rtl/`, the flow, the constraints and `make signoff`'s
+release build stay as they are, and the change is a patch (`eco/version2.patch`) that make applies to a copy in
+`build/v2/src`. `eco/netlist_patch.py` compares the copy's resynthesized netlist with release 1.2's by simulation
+and lists the new logic, `eco/version2.tcl` and `eco/version2_scan.tcl` apply it on `build/flow/final.odb`
+(placement with every routed cell locked, the clock at the nearest leaf of each new flop's own gate, the chains
+balanced again), and the release's timing ECO, recovery, finish and views follow in `build/v2/flow`. Its sign-off
+configuration is `signoff/lalibela_cce_v2.toml`: the same locked limits, the patched RTL, a `[frozen]` table
+against release 1.2's final database and goals of its own. Release 1.2 stays the signed-off version 1.
+
+**Status: version 2 is not signed off.** The patched RTL passes its bench and the sign-off command's function checks, and release
+1.2's RTL fails that bench. On release 1.2's final database, rebuilt in run 020 with run 018's MD5 sum, the
+functional ECO added 285 cells (257 logic cells, 28 scan flops), removed 25 and balanced the chains at 1,116 and
+1,117 flops. Version 2's layout had not reached its sign-off run when this was written: the flow after the
+functional ECO (its detailed route, the timing ECO, recovery, finish, views) was running, so no layout figure
+of version 2 (timing, frozen, equiv, IR, power) stands here yet, and `make signoff` with both versions has not
+been run through (run 020, `runs/020_version2.rst`).
+
+| Step | Verdict |
+|---|---|
+| `make version2-bench` in the CI suite on a clean clone of commit f6d7b12 (run 020): the patched copy's 12 bench runs, four-state check and its fault | 12 BENCH PASS, XCHECK PASS, the fault refused; the CI suite passed in 19.7 minutes, version 2's function checks among them (4 passed, `lock` not applicable in a clone) |
+| `signoff run signoff/lalibela_cce_v2.toml --only lock,design,bench,coverage,mutants` (run 020) | SIGNOFF PARTIAL, 5 passed: latency 8, 1,000 and 500 events per 1,000 cycles, coverage 100% and 100%, mutants 96.7% and 100% in control |
+| Release 1.2's RTL under version 2's bench (run 020) | all 12 runs BENCH FAIL, as they must |
+| Bench faults on the patched copy, the release's nine and five new (run 020) | 12 of the 14 ran by this writing, each BENCH FAIL as it must; FLAG_PREVIOUS and CONFIG_V1 were still running |
+| Release 1.2 rebuilt from an empty build folder (run 020, `make views THREADS=8`) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef |
+| Functional ECO on that database (run 020) | 285 cells added, 25 removed, 936 nets to route, chains 1,116 and 1,117 |
+| Version 2 to GDS, its sign-off run, own scripts on its layout | not reached in run 020 |
 
 ## Targets and results
 
@@ -159,6 +191,26 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   timer event issues, which the specification leaves free. Catching it would need a cycle-exact model of the
   dispatcher.
 - The bench assumes a four-entry output queue and two merge words in its check of a commit under a long stall.
+- Version 2 is not signed off: run 020 reached its functional ECO and route, not its sign-off run, its own
+  scripts on its layout or `signoff run --release` on its configuration. The `[frozen]` table's exception
+  names come from the ECO's log, and its goal on `nets_rerouted` is not set yet, since no layout of version 2
+  has given the figure.
+- The plan buffers the result register's rate taps if the new compares' load takes the same-flow loop's slack
+  below release 1.2's (+9.2 ps read to carry-save, +18.0 ps carry-save to result at SS). The ECO script does not
+  buffer them, and the loop's slack on version 2's layout has not been measured (`make power-report` on it).
+- An ACK increase takes the mean of rate and target and truncates it, so a rate that climbs back by increase steps
+  stops one LSB short of `rate_max` (12,799,999 under the reset profile) and `rate_at_max` stays clear. The flag
+  is set for a flow that is already at `rate_max`, on a first event and on a clamp. Whether the transmit
+  scheduler wants a flow one LSB below `rate_max` treated as at the bound is open.
+- The ECO's detailed route stops on DRT-1231 at `u_dispatch.fifo_words[946]_reg/SE` (net19698) in release 1.2's
+  own ECO, in run 018 and again in run 020, and costs a second route each time (about 25 minutes at eight threads
+  on run 020's machine). Version 2's route of its changes runs up to three times for the same reason.
+- All 28 new flops fall in the east band of chain 7, so balancing the chains hands 98 released flops westward and
+  changes every chain's length; a tester program for release 1.2 does not serve version 2.
+- `eco/version2.tcl` repeats `flow/eco.tcl`'s short `net_pins` procedure (eight lines), since a shared file would
+  change the release's ECO stage's inputs.
+- The release's own sign-off and own scripts were not run on run 020's rebuild of release 1.2; it rests on its
+  `final.odb` having run 018's MD5 sum.
 
 ## Layout of the repository
 
@@ -182,9 +234,11 @@ Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLO
 SIGNOFF PASS counts as signed off. `build/` may be a link to a cache folder.
 
 ```
-make test        # the CI suite: bench, four-state check, sign-off function checks, flow to global placement, early sign-off
+make test        # the CI suite: bench, four-state check, sign-off function checks of both versions, flow to global placement, early sign-off
 make place       # synthesis, floorplan, power grid, scan, placement
-make signoff     # every stage to GDS, the views, the full sign-off run and the project's own scripts
+make signoff     # both versions to GDS and views, the sign-off run of each configuration and the own scripts on each layout
+make version2    # release 1.2 to GDS, then version 2 by its ECO on release 1.2's final database, to GDS and views in build/v2
+make version2-bench version2-function   # version 2's bench and four-state check, and its sign-off function checks
 make signoff SIGNOFF_FLAGS=--record   # the same, writing the run's figures into runs/signoff.csv
 make views       # hand-off views in build/views (GDS, LEF, netlist, SPEF, Liberty and SDC at SS, TT and FF)
 make power-report       # workload power at TT and the same-flow loop's setup at SS, before and after recovery, from a netlist simulation
@@ -200,3 +254,9 @@ flow's margins are sized for that spread rather than for an exact repeat. Releas
 eight detailed-routing threads (`ROUTE_THREADS` overrides them).
 A full `make signoff` from an empty build folder took 3 hours 12 minutes in runs 018 and 019, which ran side by side
 on one 15-core machine at eight threads each; the route stage (80 minutes) and the ECO (34) are most of it.
+On a machine of this kind with an Intel Xeon at 2.0 GHz, release 1.2 alone took 4 hours 55 minutes to GDS (run
+020). CI runs `make -j 6 --output-sync=target test THREADS=8`, the suite's steps side by side: 19.7 minutes in a
+clean clone of commit f6d7b12 that shared the machine with a route at eight threads. Version 2's own steps run
+in the order `make version2` gives: its patched copy, synthesis, `patch` (the netlist patch), `route` (the
+functional ECO and its detailed route, up to three times on DRT-1231), then the release's `eco`, `recover` and
+`finish` stages and the views.
