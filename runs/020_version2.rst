@@ -32,7 +32,7 @@ flag cases. The merge needs no source change: the bits were constant in version 
      - all 12 runs BENCH FAIL (``CONFIG`` reads 0x301, flags zero where the model sets them)
    * - ``bench-faults`` on the patched copy: the release's nine faults and five new ones (``FLAG_SWAP``,
        ``AT_MAX_ZERO``, ``AT_MIN_ZERO``, ``FLAG_PREVIOUS``, ``CONFIG_V1``)
-     - 12 of the 14 ran by this writing, each BENCH FAIL as it must; FLAG_PREVIOUS and CONFIG_V1 were still running
+     - all 14 BENCH FAIL, as they must
 
 The one surviving mutant is the release's: bit 2 of the dispatcher's per-lane count stuck at 0
 (``cce_dispatch.sv`` line 179), which only moves the slot in which a pending timer event issues. No mutant of the
@@ -93,3 +93,14 @@ script handed 98 boundary flops westward, chain by chain (7 to 6, 6 to 5 and so 
 of them the release's hold and placement buffers), each named in the stage log and listed under ``except`` in
 the ``[frozen]`` table. 936 nets lose their wires or are new, and the router takes them with every other wire
 kept.
+
+The route of the changes, by ``flow/eco_route.tcl`` on 14 threads, stopped twice on DRT-1231, the first in
+pin access about seven minutes in, the second in the 2nd optimization iteration about 35 minutes in, and each
+time the retry removed the named net's wire and routed again:
+
+   [ERROR DRT-1231] Pin u_dispatch.fifo_words\[946\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin g_lane\[0\].u_lane.g_out_entry\[2\].stored\[51\]_reg/D does not have access point
+
+The first is the pin at which release 1.2's own ECO route stops (run 018, and run 020's rebuild), on a net that the
+patch does not touch. The second is the input of a released output-queue bit beside the new flops of the same
+entry. The third attempt was running when this part of the record was written.

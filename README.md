@@ -88,7 +88,7 @@ been run through (run 020, `runs/020_version2.rst`).
 | `make version2-bench` in the CI suite on a clean clone of commit f6d7b12 (run 020): the patched copy's 12 bench runs, four-state check and its fault | 12 BENCH PASS, XCHECK PASS, the fault refused; the CI suite passed in 19.7 minutes, version 2's function checks among them (4 passed, `lock` not applicable in a clone) |
 | `signoff run signoff/lalibela_cce_v2.toml --only lock,design,bench,coverage,mutants` (run 020) | SIGNOFF PARTIAL, 5 passed: latency 8, 1,000 and 500 events per 1,000 cycles, coverage 100% and 100%, mutants 96.7% and 100% in control |
 | Release 1.2's RTL under version 2's bench (run 020) | all 12 runs BENCH FAIL, as they must |
-| Bench faults on the patched copy, the release's nine and five new (run 020) | 12 of the 14 ran by this writing, each BENCH FAIL as it must; FLAG_PREVIOUS and CONFIG_V1 were still running |
+| Bench faults on the patched copy, the release's nine and five new (run 020) | all 14 BENCH FAIL, as they must |
 | Release 1.2 rebuilt from an empty build folder (run 020, `make views THREADS=8`) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef |
 | Functional ECO on that database (run 020) | 285 cells added, 25 removed, 936 nets to route, chains 1,116 and 1,117 |
 | Version 2 to GDS, its sign-off run, own scripts on its layout | not reached in run 020 |
