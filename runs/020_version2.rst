@@ -103,4 +103,28 @@ time the retry removed the named net's wire and routed again:
 
 The first is the pin at which release 1.2's own ECO route stops (run 018, and run 020's rebuild), on a net that the
 patch does not touch. The second is the input of a released output-queue bit beside the new flops of the same
-entry. The third attempt was running when this part of the record was written.
+entry. The third attempt routed clean. The route stage, from the start of the patch to the extraction, took 97
+minutes (11:47 to 13:24, three detailed routes on 14 threads, the machine shared with a CI run in the last 50
+minutes). Its lines on the extraction, before any timing repair::
+
+   eco: 0 DRC markers after detailed route
+   eco: 66342 cells after the ECO, 260 more than routed, SLVT 9.1% RVT 70.0% LVT 21.0%
+   eco: function mode on the extraction, setup WNS -18.0 ps (ss), hold WNS -34.5 ps (ff), -25.8 ps (tt), worst slew -57.4% under its limit
+   eco: function mode targets MISSED: setup, hold, slew
+
+(66,342 is 66,082 plus 285 less 25.) The worst setup paths end at lane 1's ``pending_entry`` register (-16.8 ps
+at ``pending_entry[4]``), the worst slew is 57.4% over the limit at SS, and the functional hold misses are at FF
+and TT. These are the timing ECO's to repair, as they are on release 1.2's route. The register port's two
+rewired read-data bits have +5.9 and +9.5 ps of setup at SS on ``axi_clk``.
+
+The same-flow loop at this point, read on ``route.odb`` and its extraction with the loop procedure of
+``make power-report`` (the functions of ``scripts/workload_power.tcl`` in a session of their own)::
+
+   same-flow loop setup WNS 10.6 ps (ss): read to carry-save 10.6 ps (g_lane[2].u_lane.u_timer.u_ram/rd_out[40] to g_lane[2].u_lane.csa_decay_deadline[0]_reg/D), carry-save to result 15.9 ps (g_lane[2].u_lane.csa_carry[6]_reg/QN to g_lane[2].u_lane.result_state_word[2]_reg/D)
+
+Read to carry-save is 1.4 ps better than release 1.2's final +9.2 ps, and carry-save to result 2.1 ps worse than
+its +18.0 ps, on the same endpoints. This is before version 2's timing ECO and recovery, so it is not the
+comparison that the plan asks for (on the final layout); it shows that the halves moved by about 2 ps after the
+new cells and the reroute.
+
+The timing ECO stage (``eco``) of version 2 started at 13:24 and was running when this record was last written.

@@ -78,10 +78,12 @@ against release 1.2's final database and goals of its own. Release 1.2 stays the
 **Status: version 2 is not signed off.** The patched RTL passes its bench and the sign-off command's function checks, and release
 1.2's RTL fails that bench. On release 1.2's final database, rebuilt in run 020 with run 018's MD5 sum, the
 functional ECO added 285 cells (257 logic cells, 28 scan flops), removed 25 and balanced the chains at 1,116 and
-1,117 flops. Version 2's layout had not reached its sign-off run when this was written: the flow after the
-functional ECO (its detailed route, the timing ECO, recovery, finish, views) was running, so no layout figure
-of version 2 (timing, frozen, equiv, IR, power) stands here yet, and `make signoff` with both versions has not
-been run through (run 020, `runs/020_version2.rst`).
+1,117 flops. Its route took three detailed routes (two DRT-1231 stops) and ended with 0 DRC markers, 66,342
+cells, and, before any timing repair, setup -18.0 ps at SS, hold -34.5 ps at FF and the worst slew 57.4% over
+its limit, which the release's timing ECO is there to repair. Version 2's layout had not reached its sign-off
+run when this was written: its timing ECO was running, then recovery, finish and views, so no signed figure of
+version 2's layout (timing, frozen, equiv, IR, power) stands here yet, and `make signoff` with both versions
+has not been run through (run 020, `runs/020_version2.rst`).
 
 | Step | Verdict |
 |---|---|
@@ -91,7 +93,8 @@ been run through (run 020, `runs/020_version2.rst`).
 | Bench faults on the patched copy, the release's nine and five new (run 020) | all 14 BENCH FAIL, as they must |
 | Release 1.2 rebuilt from an empty build folder (run 020, `make views THREADS=8`) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef |
 | Functional ECO on that database (run 020) | 285 cells added, 25 removed, 936 nets to route, chains 1,116 and 1,117 |
-| Version 2 to GDS, its sign-off run, own scripts on its layout | not reached in run 020 |
+| Route of the functional ECO (run 020; three detailed routes, 14 threads) | 0 DRC markers, 66,342 cells; before repair setup -18.0 ps (SS), hold -34.5 ps (FF), worst slew 57.4% over its limit |
+| Version 2's timing ECO, recovery, finish and views; its sign-off run; own scripts on its layout | not reached in run 020 |
 
 ## Targets and results
 
@@ -197,7 +200,9 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   has given the figure.
 - The plan buffers the result register's rate taps if the new compares' load takes the same-flow loop's slack
   below release 1.2's (+9.2 ps read to carry-save, +18.0 ps carry-save to result at SS). The ECO script does not
-  buffer them, and the loop's slack on version 2's layout has not been measured (`make power-report` on it).
+  buffer them. The loop's slack on version 2's final layout has not been measured (`make power-report` on it);
+  after the functional ECO's route, before the timing ECO, it read +10.6 ps read to carry-save and +15.9 ps
+  carry-save to result (run 020), 2.1 ps under release 1.2 on the second half.
 - An ACK increase takes the mean of rate and target and truncates it, so a rate that climbs back by increase steps
   stops one LSB short of `rate_max` (12,799,999 under the reset profile) and `rate_at_max` stays clear. The flag
   is set for a flow that is already at `rate_max`, on a first event and on a clamp. Whether the transmit
