@@ -112,7 +112,11 @@ minutes). Its lines on the extraction, before any timing repair::
    eco: function mode on the extraction, setup WNS -18.0 ps (ss), hold WNS -34.5 ps (ff), -25.8 ps (tt), worst slew -57.4% under its limit
    eco: function mode targets MISSED: setup, hold, slew
 
-(66,342 is 66,082 plus 285 less 25.) The worst setup paths end at lane 1's ``pending_entry`` register (-16.8 ps
+(66,342 is 66,082 plus 285 less 25.) A session of its own on the same database (``report_check_types
+-max_slew -violators`` at SS) lists 168 pins over the 320 ps limit. The worst are inputs of the new compares,
+``version2_cell_15/B1`` at 503.7 ps among them, on nets of released drivers such as the inverter ``_077605_``
+(487.8 ps at its output), which drove bit 32 of lane 0's four output-queue entries and now also the new cells:
+the compares' taps load the result register's rate nets, as the plan foresaw. The worst setup paths end at lane 1's ``pending_entry`` register (-16.8 ps
 at ``pending_entry[4]``), the worst slew is 57.4% over the limit at SS, and the functional hold misses are at FF
 and TT. These are the timing ECO's to repair, as they are on release 1.2's route. The register port's two
 rewired read-data bits have +5.9 and +9.5 ps of setup at SS on ``axi_clk``.
@@ -127,4 +131,14 @@ its +18.0 ps, on the same endpoints. This is before version 2's timing ECO and r
 comparison that the plan asks for (on the final layout); it shows that the halves moved by about 2 ps after the
 new cells and the reroute.
 
-The timing ECO stage (``eco``) of version 2 started at 13:24 and was running when this record was last written.
+The timing ECO stage (``eco``) of version 2 started at 13:24. Its first lines::
+
+   eco: shift mode before repair, hold WNS -25.8 ps TNS -55.5 ps (tt), -34.5 ps TNS -110.4 ps (ff)
+   eco: shift mode after repair, hold WNS 17.3 ps TNS 0.0 ps (tt), 10.0 ps TNS 0.0 ps (ff)
+   eco: shift mode, 33 hold buffers added
+   eco: before, setup WNS -18.0 ps (ss), hold WNS 1.9 ps (ff)
+
+The hold misses were on the shift hops (the restitched scan paths), and the 33 shift-mode buffers also lift the
+function mode's hold at FF from -34.5 to +1.9 ps. The stage was still running (its swaps, repairs and detailed
+route) when this record was last written, so the ECO's cell count against the bound of 330 is not known yet:
+with 285 from the patch and these 33, 12 remain for the slew and hold repairs.
