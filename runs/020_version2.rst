@@ -139,6 +139,22 @@ The timing ECO stage (``eco``) of version 2 started at 13:24. Its first lines::
    eco: before, setup WNS -18.0 ps (ss), hold WNS 1.9 ps (ff)
 
 The hold misses were on the shift hops (the restitched scan paths), and the 33 shift-mode buffers also lift the
-function mode's hold at FF from -34.5 to +1.9 ps. The stage was still running (its swaps, repairs and detailed
-route) when this record was last written, so the ECO's cell count against the bound of 330 is not known yet:
-with 285 from the patch and these 33, 12 remain for the slew and hold repairs.
+function mode's hold at FF from -34.5 to +1.9 ps. The function mode's swaps and repairs followed::
+
+   eco: setup pass 1, 89 cells one step faster, 2 undone, setup WNS 7.2 ps (ss), hold WNS 1.9 ps (ff)
+   eco: after swaps, 89 setup and 0 hold swaps, setup WNS 7.2 ps (ss), hold WNS 1.9 ps (ff)
+   [INFO RSZ-0034] Found 36 slew violations.
+   [INFO RSZ-0039] Resized 20 instances.
+   [INFO RSZ-0038] Inserted 55 buffers in 36 nets.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   eco: after repair, setup WNS 7.2 ps (ss), hold WNS 10.0 ps (ff), 17.3 ps (tt), 28.9 ps (ss)
+   eco: 78 cells new or resized in the function mode, 173 nets to route
+
+So version 2 adds 285 + 33 + 55 + 3 = 376 cells, over the bound of 330 that its configuration states (285 and
+45 for hold buffers). The allowance counted hold buffers only. The slew repair on the released nets that the new
+compares tap needs 55 buffers, which the plan did not count. The bound was not raised after the fact: the
+``cells_added`` goal will fail at version 2's sign-off as configured. The remedies are in the ECO script, not in
+the goal. One is to buffer the rate taps once per net, as the plan gives for the loop, so that the released
+drivers see one load each. The other is to size the released drivers up in place, with the resized cells'
+placement checked against ``frozen``. Both are left for the next run. The stage's detailed route was running
+when this record was last written.

@@ -198,6 +198,10 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   scripts on its layout or `signoff run --release` on its configuration. The `[frozen]` table's exception
   names come from the ECO's log, and its goal on `nets_rerouted` is not set yet, since no layout of version 2
   has given the figure.
+- Version 2 adds more cells than its stated bound: 376 against 330 (285 from the patch, 33 shift-mode hold
+  buffers, 55 slew buffers on the released nets that the new compares tap, 3 hold buffers; run 020). The bound
+  allowed for hold buffers only. It was not raised after the run, so `goals` will fail on `cells_added` until
+  the ECO script buffers the taps once per net or sizes their drivers up in place.
 - The plan buffers the result register's rate taps if the new compares' load takes the same-flow loop's slack
   below release 1.2's (+9.2 ps read to carry-save, +18.0 ps carry-save to result at SS). The ECO script does not
   buffer them. The loop's slack on version 2's final layout has not been measured (`make power-report` on it);
