@@ -250,7 +250,10 @@ the right bits in every case. The faults that held are in how the ECO meets the 
 Run 020 (``runs/020_version2.rst``) ran the first stage of these: the ECO script balanced the chains at 1,116 and
 1,117 flops with 98 flops handed (fault 10), removed the two tie cells and the 23 cells of the rewired cones by
 name (fault 11), and the patch counted 285 cells before buffers, from which the bound of 330 was set (fault 12).
-The checks in the last column, on version 2's finished layout, had not run by the end of run 020.
+Fault 12's fix is not enough as it stands: the timing ECO of run 020 added 33 shift-mode and 3 function-mode hold
+buffers and 55 slew buffers on the released nets that the new compares tap, 376 cells in all, and the allowance
+counted hold buffers only. The checks in the last column, on version 2's finished layout, had not run by the end
+of run 020.
 
 The plan also placed ``CONFIG`` in the register port's read mux. It is formed in the profile block's read mux,
 as the specification's section "Units" says.
