@@ -156,5 +156,21 @@ compares tap needs 55 buffers, which the plan did not count. The bound was not r
 ``cells_added`` goal will fail at version 2's sign-off as configured. The remedies are in the ECO script, not in
 the goal. One is to buffer the rate taps once per net, as the plan gives for the loop, so that the released
 drivers see one load each. The other is to size the released drivers up in place, with the resized cells'
-placement checked against ``frozen``. Both are left for the next run. The stage's detailed route was running
-when this record was last written.
+placement checked against ``frozen``. Both are left for the next run.
+
+The stage's detailed route (14 threads) routed clean on its first attempt, without a DRT-1231 stop, and the
+stage ended at 14:26, 62 minutes after it began::
+
+   eco: 0 DRC markers after detailed route
+   eco: 66433 cells after the ECO, 91 more than routed, SLVT 9.1% RVT 69.9% LVT 21.0%
+   eco: function mode on the extraction, setup WNS 7.2 ps (ss), hold WNS 10.0 ps (ff), 17.3 ps (tt), worst slew 5.9% under its limit
+   eco: function mode targets met
+   eco: shift mode after extraction, hold WNS 17.3 ps TNS 0.0 ps (tt), 10.0 ps TNS 0.0 ps (ff)
+   eco: shift mode hold meets its target of 5.0 ps
+
+On the flow's own extraction, version 2 after its timing ECO meets the release's ECO targets: setup +7.2 ps at
+SS (release 1.2: +5.0), hold +10.0 ps at FF and +17.3 ps at TT in the function mode, and the same in the shift
+mode, with the worst slew 5.9% under the limit. It has 66,433 cells, 351 more than release 1.2 (376 added, 25
+removed). These are the flow's figures, not the sign-off command's. Recovery started at 14:26, and recovery,
+finish, views, the sign-off run and the own scripts on version 2's layout had not run when this record was last
+written.

@@ -80,8 +80,10 @@ against release 1.2's final database and goals of its own. Release 1.2 stays the
 functional ECO added 285 cells (257 logic cells, 28 scan flops), removed 25 and balanced the chains at 1,116 and
 1,117 flops. Its route took three detailed routes (two DRT-1231 stops) and ended with 0 DRC markers, 66,342
 cells, and, before any timing repair, setup -18.0 ps at SS, hold -34.5 ps at FF and the worst slew 57.4% over
-its limit, which the release's timing ECO is there to repair. Version 2's layout had not reached its sign-off
-run when this was written: its timing ECO was running, then recovery, finish and views, so no signed figure of
+its limit, which the release's timing ECO is there to repair. That ECO then met its targets on the flow's extraction:
+setup +7.2 ps at SS, hold +10.0 ps at FF and +17.3 ps at TT in both modes, worst slew 5.9% under the limit,
+66,433 cells. Version 2's layout had not reached its sign-off run when this was written: recovery was
+running, then finish and views, so no signed figure of
 version 2's layout (timing, frozen, equiv, IR, power) stands here yet, and `make signoff` with both versions
 has not been run through (run 020, `runs/020_version2.rst`).
 
@@ -94,7 +96,8 @@ has not been run through (run 020, `runs/020_version2.rst`).
 | Release 1.2 rebuilt from an empty build folder (run 020, `make views THREADS=8`) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef |
 | Functional ECO on that database (run 020) | 285 cells added, 25 removed, 936 nets to route, chains 1,116 and 1,117 |
 | Route of the functional ECO (run 020; three detailed routes, 14 threads) | 0 DRC markers, 66,342 cells; before repair setup -18.0 ps (SS), hold -34.5 ps (FF), worst slew 57.4% over its limit |
-| Version 2's timing ECO, recovery, finish and views; its sign-off run; own scripts on its layout | not reached in run 020 |
+| Version 2's timing ECO (run 020; the release's `eco` stage) | targets met on the flow's extraction: setup +7.2 ps (SS), hold +10.0 ps (FF) and +17.3 ps (TT) in both modes, slew 5.9% under; 376 cells added in all, over the bound of 330 |
+| Version 2's recovery, finish and views; its sign-off run; own scripts on its layout | not reached in run 020 |
 
 ## Targets and results
 
