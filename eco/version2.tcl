@@ -185,9 +185,73 @@ while {[llength $swept_nets]} {
     odb::dbNet_destroy $net
 }
 
+# Taps of far inverters
+# Release 1.2 forms the true polarity of each result-register rate bit with an inverter
+# beside the output queue, about 120 um from the register and from the carry-save bounds
+# that the compares also read (run 020). A compare that read that net added a long stub
+# to a weak released driver, and the timing ECO then buffered 36 such nets (55 buffers)
+# and resized seven of the inverters, which legalization moved. A new cell instead reads
+# a new inverter on the register's own output, which is placed at the register, so the
+# released net keeps its pins and wires. The rule: a released net that new cells read,
+# driven by an inverter whose input is a register's output, through repeaters or not,
+# and which lies more than tap_distance (um) from that register.
+set tap_distance 20.0
+set microns [$block getDbUnitsPerMicron]
+set tapped {}
+set tap_sources {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]
+            || ![dict exists $routed_nets [$net getName]]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match INVx* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set source [[$driver findITerm A] getNet]
+        set register [net_driver $source]
+        while {$register ne "NULL" && [string match BUFx* [[$register getMaster] getName]]} {
+            set source [[$register findITerm A] getNet]
+            set register [net_driver $source]
+        }
+        if {$register eq "NULL" || ![string match SDF* [[$register getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        lassign [$register getLocation] register_x register_y
+        if {(abs($x - $register_x) + abs($y - $register_y)) / double($microns) > $tap_distance} {
+            dict lappend tapped [$net getName] $iterm
+            dict set tap_sources [$net getName] $source
+        }
+    }
+}
+set tap_cells {}
+dict for {name iterms} $tapped {
+    set driver [net_driver [$block findNet $name]]
+    set index [llength $tap_cells]
+    set inst [odb::dbInst_create $block [$driver getMaster] version2_tap_$index]
+    [$inst findITerm A] connect [dict get $tap_sources $name]
+    set net [odb::dbNet_create $block version2_tap_net_$index]
+    [$inst findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tap_cells $inst
+    lappend new_cells $inst
+}
+puts "eco: [llength $tap_cells] tap inverters at their registers, for [tcl::mathop::+ 0 {*}[lmap {name iterms} $tapped {llength $iterms}]] pins on far inverters"
+
 # Placement targets
-# A new cell starts at the mean of the cells on its released nets and of its new
+# A new cell starts at the mean of the released cells on its nets and of its new
 # neighbours; a new flop also at the released flop of the next lower bit of its register.
+# On a net that a new cell reads, the released point is the net's driver: the new cell
+# then adds a short stub to that driver's routed net, not a wire to some far load of it,
+# which kept the tapped drivers' slew and the loop's load as routed (run 020 placed the
+# compares by a first load and needed 55 slew buffers on the taps). On a net that a new
+# cell drives, the points are the released loads and ports.
 proc anchor_of {inst} {
     global block
     set name [$inst getName]
@@ -210,11 +274,15 @@ proc released_points {inst} {
         if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] eq "CLOCK"} {
             continue
         }
+        set reads [$iterm isInputSignal]
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
-            if {[dict exists $routed_cells [$other_inst getName]] && [$other_inst getPlacementStatus] ne "NONE"} {
+            if {$other_inst eq $inst || ![dict exists $routed_cells [$other_inst getName]]
+                || [$other_inst getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            if {!$reads || [$other isOutputSignal]} {
                 lappend points [$other_inst getLocation]
-                break
             }
         }
         foreach bterm [$net getBTerms] {

@@ -66,12 +66,16 @@ except = ["_100510_", "_100511_",
     "place9841", "place14803", "FILLER_*"]
 reason = "tie cells of upd_data[59:58] replaced by the new output flops; dead cones of s_axi_rdata[1:0]_reg replaced by the patch's; fill taken out and placed again around the new cells"
 
-# Version 2's own targets: the cells that the patch adds (257 logic cells and 28 flops
-# from the resynthesized netlist) with an allowance of 45 for hold and slew buffers, no
-# released cell moved, and the release's ECO margins on setup and hold.
+# Version 2's own targets: no released cell moved, the release's ECO margins on setup
+# and hold, and a bound on the cells added, set before the layout run: the patch's 285
+# (257 logic cells and 28 flops from the resynthesized netlist), the 48 inverters that
+# the ECO script puts at the result registers for the compares' taps (its rule counts
+# them from the netlist and the released placement, before routing), and an allowance
+# of 45 for hold and slew buffers, 378 in all. The first bound, 330, left no room for
+# the taps: run 020 formed them at far released inverters and added 376 cells.
 [[goal]]
 figure = "cells_added"
-max = 330
+max = 378
 
 [[goal]]
 figure = "cells_moved"
