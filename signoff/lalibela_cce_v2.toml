@@ -53,9 +53,10 @@ reason = "AXI responses are only OKAY or SLVERR"
 
 # The ECO keeps release 1.2's ports, pin shapes and order, outline and every placed cell
 # but those listed: the two tie cells of upd_data[59:58], whose ports the new output
-# flops drive, the released cones of s_axi_rdata[1:0]_reg, whose next state now reads
-# version 2 and which the patch rebuilt, and the fill, which is taken out where the new
-# cells go and placed again.
+# flops drive, and the released cones of s_axi_rdata[1:0]_reg, whose next state now
+# reads version 2 and which the patch rebuilt. Fill is taken out where the new cells go
+# and placed again; the check does not count it (run 020's layout: "FILLER_*" matched no
+# change), so it is not listed.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -63,8 +64,8 @@ except = ["_100510_", "_100511_",
     "_094476_", "_094477_", "_094478_", "_094479_", "_094480_", "_094573_", "_094574_", "_094575_",
     "_094576_", "_094577_", "_094578_", "_094671_", "_094672_", "_094673_",
     "hold17065", "hold17066", "hold17067", "hold17068", "hold17795", "hold17796", "hold20455",
-    "place9841", "place14803", "FILLER_*"]
-reason = "tie cells of upd_data[59:58] replaced by the new output flops; dead cones of s_axi_rdata[1:0]_reg replaced by the patch's; fill taken out and placed again around the new cells"
+    "place9841", "place14803"]
+reason = "tie cells of upd_data[59:58] replaced by the new output flops; dead cones of s_axi_rdata[1:0]_reg replaced by the patch's"
 
 # Version 2's own targets: no released cell moved, the release's ECO margins on setup
 # and hold, and a bound on the cells added, set before the layout run: the patch's 285
@@ -80,6 +81,14 @@ max = 378
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Nets rerouted, set before run 021's sign-off read its figure: the 933 nets that run
+# 021's functional ECO lists to route, 387 more that run 020's timing ECO and router
+# rerouted beyond its own functional list (1,323 read by frozen on run 020's layout,
+# against 936 listed), and two for each of the 45 cells of the buffer allowance: 1,410.
+[[goal]]
+figure = "nets_rerouted"
+max = 1410
 
 [[goal]]
 figure = "setup_slack_ns"
