@@ -82,13 +82,13 @@ max = 378
 figure = "cells_moved"
 max = 0
 
-# Nets rerouted, set before run 021's sign-off read its figure: the 933 nets that run
+# Nets rerouted, set before run 021's sign-off read its figure: the 935 nets that run
 # 021's functional ECO lists to route, 387 more that run 020's timing ECO and router
 # rerouted beyond its own functional list (1,323 read by frozen on run 020's layout,
-# against 936 listed), and two for each of the 45 cells of the buffer allowance: 1,410.
+# against 936 listed), and two for each of the 45 cells of the buffer allowance: 1,412.
 [[goal]]
 figure = "nets_rerouted"
-max = 1410
+max = 1412
 
 [[goal]]
 figure = "setup_slack_ns"
