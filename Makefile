@@ -129,6 +129,9 @@ else
 # route runs up to three times, each with the wires of the nets that stopped it removed.
 RELEASE_BUILD := build/flow
 FUNCTIONAL := $(BUILD)/functional
+# The plan keeps the same-flow loop's slack on version 2's final layout at or above
+# release 1.2's at SS (run 018: read to carry-save +9.2 ps, carry-save to result +18.0 ps).
+LOOP_FLOOR := 9.2 18.0
 $(BUILD)/patch.json: $(BUILD)/synth.v FORCE
 	$(call stage,patch,$< $(RELEASE_BUILD)/final.v eco/netlist_patch.py,\
 		$(PYTHON_EXE) eco/netlist_patch.py $(FLOW_LIB_DIR) $(RELEASE_BUILD)/final.v $< $@)
@@ -323,11 +326,13 @@ recover-shift-bad: $(BUILD)/recover.odb $(SHIFT_LIB_DIR)/.unpacked
 # Workload power at TT and the same-flow loop at SS, before the recovery stage (the ECO's
 # layout) and on the final layout. Recovery and fill change no signal net, so the final
 # netlist's activity serves both; each session still refuses an activity under 95% of pins.
+# Where LOOP_FLOOR is set (version 2), the final layout's loop may not fall below it.
 power-report: $(BUILD)/final.odb $(BUILD)/final_workload.saif
 	@status=0; for stage in eco final; do \
 		label=$$([ $$stage = eco ] && echo "before recovery" || echo "after recovery"); \
+		floor=$$([ $$stage = final ] && echo "$(LOOP_FLOOR)"); \
 		FLOW_LABEL="$$label" FLOW_DB=$(BUILD)/$$stage.odb FLOW_SPEF=$(BUILD)/$$stage.spef FLOW_SAIF=$(BUILD)/final_workload.saif \
-			$(OPENROAD) scripts/power_report.tcl > $(BUILD)/power_report_$$stage.log 2>&1 || status=1; \
+			FLOW_LOOP_FLOOR="$$floor" $(OPENROAD) scripts/power_report.tcl > $(BUILD)/power_report_$$stage.log 2>&1 || status=1; \
 		grep "^power:" $(BUILD)/power_report_$$stage.log; \
 	done; test $$status -eq 0
 
@@ -544,7 +549,7 @@ version2-function: version2-source
 
 # Full sign-off: every stage to GDS for both versions, the sign-off command on each
 # configuration, then the project's own scripts on each layout
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes each configuration's figures into runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final clock-report clock-report-bad vt-report vt-report-bad recover-shift recover-shift-bad \
@@ -552,7 +557,7 @@ OWN_CHECKS := check-floorplan-final clock-report clock-report-bad vt-report vt-r
 signoff: views
 	$(MAKE) version2 || exit 1; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	signoff run $(SIGNOFF_V2_CONFIG) -j $(SIGNOFF_JOBS) --out $(V2)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_V2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2)/signoff/full || status=1; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
 	$(V2_MAKE) $(OWN_CHECKS) scan-shift-release-lengths || status=1; \
 	exit $$status
