@@ -132,6 +132,8 @@ FUNCTIONAL := $(BUILD)/functional
 # The plan keeps the same-flow loop's slack on version 2's final layout at or above
 # release 1.2's at SS (run 018: read to carry-save +9.2 ps, carry-save to result +18.0 ps).
 LOOP_FLOOR := 9.2 18.0
+# The layout picture draws the patch's cells and tap inverters (named version2_*) apart.
+ECO_PREFIX := version2_
 $(BUILD)/patch.json: $(BUILD)/synth.v FORCE
 	$(call stage,patch,$< $(RELEASE_BUILD)/final.v eco/netlist_patch.py,\
 		$(PYTHON_EXE) eco/netlist_patch.py $(FLOW_LIB_DIR) $(RELEASE_BUILD)/final.v $< $@)
@@ -494,7 +496,7 @@ ci-flow: global_place check-constraints check-constraints-bad check-floorplan ch
 # Layout pictures
 image: $(BUILD)/place.png $(BUILD)/cts.png $(BUILD)/route.png $(BUILD)/final.png
 $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_image.tcl scripts/layout_image.py
-	FLOW_DB=$< FLOW_BOXES=$(BUILD)/$*_boxes.txt $(OPENROAD) scripts/layout_image.tcl > $(BUILD)/image_$*.log 2>&1
+	FLOW_DB=$< FLOW_BOXES=$(BUILD)/$*_boxes.txt FLOW_ECO_PREFIX="$(ECO_PREFIX)" $(OPENROAD) scripts/layout_image.tcl > $(BUILD)/image_$*.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/$*_boxes.txt $@ >> $(BUILD)/image_$*.log 2>&1
 
 clean-flow:
@@ -529,7 +531,7 @@ V2_MAKE = $(MAKE) VERSION2=1 BUILD=$(V2)/flow LIBRARY_BUILD=build/flow DESIGN_JS
 	SOURCE_DIR=$(V2_SOURCE) BENCH_DIR=$(V2)/bench VIEWS=$(V2)/views SIGNOFF_CONFIG=$(SIGNOFF_V2_CONFIG) \
 	ROUTE_THREADS=$(V2_ROUTE_THREADS)
 SIGNOFF_V2_CONFIG := signoff/lalibela_cce_v2.toml
-.PHONY: version2-source version2 version2-function version2-bench
+.PHONY: version2-source version2 version2-function version2-bench version2-image
 version2-source:
 	@rm -rf $(V2)/patching && mkdir -p $(V2)/patching $(V2_SOURCE)
 	@cp -r rtl tb tests $(V2)/patching/
@@ -540,6 +542,10 @@ version2-source:
 # Version 2 to GDS and its hand-off views, on release 1.2's final database
 version2: version2-source $(BUILD)/final.gds
 	$(V2_MAKE) views
+
+# Version 2's layout picture, the patch's cells drawn apart
+version2-image:
+	$(V2_MAKE) $(V2)/flow/final.png
 
 version2-bench: version2-source
 	$(V2_MAKE) bench xcheck

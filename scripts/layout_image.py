@@ -6,13 +6,14 @@ import klayout.lay as lay
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 
-# Drawing order, top first
+# Layers in order; an ECO's cells, drawn larger than they are, come late so as to lie on top
 kinds = [
     ("gate", 0xD32F2F),
     ("macro", 0x6D4C41),
     ("flop", 0x2E7D32),
     ("logic", 0x90A4C8),
     ("tap", 0xC8C8C8),
+    ("eco", 0xFF8F00),
     ("die", 0x000000),
 ]
 picture = db.Layout()
@@ -22,7 +23,11 @@ layers = {name: picture.layer(number + 1, 0) for number, (name, _) in enumerate(
 with open(boxes_file) as handle:
     for line in handle:
         kind, *corners = line.split()
-        canvas.shapes(layers[kind]).insert(db.Box(*map(int, corners)))
+        box = db.Box(*map(int, corners))
+        if kind == "eco":
+            # An ECO's cells are a few sites wide: drawn 2 um larger on each side to be seen.
+            box = box.enlarged(2000, 2000)
+        canvas.shapes(layers[kind]).insert(box)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

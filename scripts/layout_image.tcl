@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
         TAPCELL* {set kind tap}
         default {set kind logic}
     }
+    # An ECO's own cells, named with FLOW_ECO_PREFIX, are drawn as a kind of their own.
+    if {[info exists ::env(FLOW_ECO_PREFIX)] && $::env(FLOW_ECO_PREFIX) ne ""
+        && [string match "$::env(FLOW_ECO_PREFIX)*" [$inst getName]]} {
+        set kind eco
+    }
     set box [$inst getBBox]
     puts $handle "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
