@@ -247,13 +247,23 @@ the right bits in every case. The faults that held are in how the ECO meets the 
        allowance for hold buffers
      - Sign-off ``goals`` (``cells_added``) on the version-2 configuration
 
-Run 020 (``runs/020_version2.rst``) ran the first stage of these: the ECO script balanced the chains at 1,116 and
-1,117 flops with 98 flops handed (fault 10), removed the two tie cells and the 23 cells of the rewired cones by
-name (fault 11), and the patch counted 285 cells before buffers, from which the bound of 330 was set (fault 12).
-Fault 12's fix is not enough as it stands: the timing ECO of run 020 added 33 shift-mode and 3 function-mode hold
-buffers and 55 slew buffers on the released nets that the new compares tap, 376 cells in all, and the allowance
-counted hold buffers only. The checks in the last column, on version 2's finished layout, had not run by the end
-of run 020.
+Runs 020 and 021 (``runs/020_version2.rst``, ``runs/021_version2_taps.rst``) took these to version 2's
+sign-off:
+
+- Fault 9: ``scan-shift`` on run 021's layout (and on run 020's) shifts every chain at the lengths traced on
+  version 2's database, and ``scan-shift-release-lengths``, the same test with release 1.2's lengths, is refused
+  with 2,045 mismatches.
+- Fault 10: the ECO script balanced the chains at 1,116 and 1,117 flops (96 flops handed in run 021), and
+  ``check-floorplan-final`` passed on both layouts; the shift-mode hold of the new hops is +10.0 ps at FF at
+  sign-off.
+- Fault 11: ``frozen`` failed on run 020's layout, not on the tie cells, which the ``except`` list names, but on
+  seven released inverters that the timing ECO resized for slew and legalization moved; the fill entry matched no
+  change, since the check does not count fill. On run 021's layout, where the compares read new tap inverters
+  at the result registers, ``frozen`` passed (6 of 6, 0 cells moved, 1,286 nets rerouted).
+- Fault 12: the fix is not enough. Run 020 added 376 cells against 330; the bound restated before run 021 as
+  378 (the patch's 285, 48 tap inverters, 45 for buffers) was missed again with 395, since the timing ECO, run
+  again on release 1.2's recovered database, buffers about ten released fanout nets for slew whatever the patch
+  (20 buffers), and four more on two scan-enable nets that new flops joined. ``goals`` fails on ``cells_added``.
 
 The plan also placed ``CONFIG`` in the register port's read mux. It is formed in the profile block's read mux,
 as the specification's section "Units" says.

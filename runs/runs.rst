@@ -11,7 +11,9 @@ rebuild on another machine did not repeat (run 016); release 1.0 was run 011, th
 (``runs/011_release.rst``).
 
 Version 2 (rate-bound flags) is a functional ECO on release 1.2's final database; run 020 rebuilt release 1.2 and
-ran the ECO's function checks and its first stage (``runs/020_version2.rst``).
+ran the ECO's function checks and its first stage (``runs/020_version2.rst``), and run 021 read run 020's layout,
+moved the compares' taps to the result registers and took version 2 to its sign-off run, SIGNOFF FAIL on
+``goals`` (``runs/021_version2_taps.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +319,16 @@ ran the ECO's function checks and its first stage (``runs/020_version2.rst``).
      - 66,082 (release 1.2 rebuilt); version 2: 285 added, 25 removed before its timing ECO
      - 
      - 020_version2
+   * - 021
+     - 0eac3b2 to 53996ec (version 2)
+     - 3
+     - version 2 to GDS, views and sign-off (FAIL: ``goals``, 395 cells added against 378; ``record``); run 020's
+       layout read (``frozen`` FAIL, 7 cells moved)
+     - +6.3 (sign-off)
+     - 0.0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 66,452; 395 added, 25 removed
+     - 9,188.8 (sign-off)
+     - 021_version2_taps

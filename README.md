@@ -75,29 +75,38 @@ balanced again), and the release's timing ECO, recovery, finish and views follow
 configuration is `signoff/lalibela_cce_v2.toml`: the same locked limits, the patched RTL, a `[frozen]` table
 against release 1.2's final database and goals of its own. Release 1.2 stays the signed-off version 1.
 
-**Status: version 2 is not signed off.** The patched RTL passes its bench and the sign-off command's function checks, and release
-1.2's RTL fails that bench. On release 1.2's final database, rebuilt in run 020 with run 018's MD5 sum, the
-functional ECO added 285 cells (257 logic cells, 28 scan flops), removed 25 and balanced the chains at 1,116 and
-1,117 flops. Its route took three detailed routes (two DRT-1231 stops) and ended with 0 DRC markers, 66,342
-cells, and, before any timing repair, setup -18.0 ps at SS, hold -34.5 ps at FF and the worst slew 57.4% over
-its limit, which the release's timing ECO is there to repair. That ECO then met its targets on the flow's extraction:
-setup +7.2 ps at SS, hold +10.0 ps at FF and +17.3 ps at TT in both modes, worst slew 5.9% under the limit,
-66,433 cells. Version 2's layout had not reached its sign-off run when this was written: recovery was
-running, then finish and views, so no signed figure of
-version 2's layout (timing, frozen, equiv, IR, power) stands here yet, and `make signoff` with both versions
-has not been run through (run 020, `runs/020_version2.rst`).
+![Version 2's final layout, run 021: the patch's cells and tap inverters (named version2_*) orange, drawn 2 um larger than they are; macros brown, flops green, logic blue-grey](doc/images/version2_routed.png)
+
+The picture is `make version2-image` (`scripts/layout_image.tcl` and `scripts/layout_image.py`), copied from
+`build/v2/flow/final.png` into `doc/images/`.
+
+**Status: version 2 is not signed off.** Its last layout, run 021 (commits 0eac3b2 to 53996ec,
+`runs/021_version2_taps.rst`), gave SIGNOFF FAIL with 28 checks passed: `goals` failed on `cells_added`, 395
+against the bound of 378 stated before the run, and `record` had no row of version 2's figures until a second
+run, with `--record`, wrote them (same verdict on `goals`, same figures). Every own script passed on its layout but one line of `power-report`: the same-flow
+loop's carry-save-to-result half reads +16.9 ps at SS, under release 1.2's +18.0 ps, which the plan keeps as a
+floor. `signoff run --release` was not run on version 2, since its full run does not pass. Release 1.2 stays the
+signed-off version 1.
+
+On release 1.2's final database (rebuilt in run 020 with run 018's MD5 sum), run 021's functional ECO added the
+patch's 285 cells (257 logic cells, 28 scan flops) and 48 tap inverters at the result registers, removed 25 cells
+and balanced the chains at 1,116 and 1,117 flops. After the release's timing ECO, recovery and finish, the
+sign-off command read setup +6.3 ps at SS, hold +10.0 ps at FF and +17.3 ps at TT in both modes (+29.9 and
++29.5 ps at SS), 0 DRC markers, IR drop 1.74%, 45.68 mW on the workload, no released cell moved (`frozen`
+passed, 6 of 6), and `equiv` and `rtl` proved the layout against the patched RTL and its resynthesized netlist.
 
 | Step | Verdict |
 |---|---|
 | `make version2-bench` in the CI suite on a clean clone of commit f6d7b12 (run 020): the patched copy's 12 bench runs, four-state check and its fault | 12 BENCH PASS, XCHECK PASS, the fault refused; the CI suite passed in 19.7 minutes, version 2's function checks among them (4 passed, `lock` not applicable in a clone) |
-| `signoff run signoff/lalibela_cce_v2.toml --only lock,design,bench,coverage,mutants` (run 020) | SIGNOFF PARTIAL, 5 passed: latency 8, 1,000 and 500 events per 1,000 cycles, coverage 100% and 100%, mutants 96.7% and 100% in control |
 | Release 1.2's RTL under version 2's bench (run 020) | all 12 runs BENCH FAIL, as they must |
 | Bench faults on the patched copy, the release's nine and five new (run 020) | all 14 BENCH FAIL, as they must |
 | Release 1.2 rebuilt from an empty build folder (run 020, `make views THREADS=8`) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef |
-| Functional ECO on that database (run 020) | 285 cells added, 25 removed, 936 nets to route, chains 1,116 and 1,117 |
-| Route of the functional ECO (run 020; three detailed routes, 14 threads) | 0 DRC markers, 66,342 cells; before repair setup -18.0 ps (SS), hold -34.5 ps (FF), worst slew 57.4% over its limit |
-| Version 2's timing ECO (run 020; the release's `eco` stage) | targets met on the flow's extraction: setup +7.2 ps (SS), hold +10.0 ps (FF) and +17.3 ps (TT) in both modes, slew 5.9% under; 376 cells added in all, over the bound of 330 |
-| Version 2's recovery, finish and views; its sign-off run; own scripts on its layout | not reached in run 020 |
+| Run 020's layout (the compares tapping far released inverters), `signoff run` in two parts (run 021) | `frozen` FAIL: 7 released inverters resized by the timing ECO's slew repair and moved by legalization; 376 cells added against 330; every layout, timing and deck check, `equiv`, `rtl` and `structure` passed; own scripts: `check-views` and `flat-timing` FAIL on `s_axi_rdata[1]` (-1.2 ps in the views, -5.6 ps flat at SS) |
+| Functional ECO, run 021 | 333 cells added (285 and 48 tap inverters), 25 removed, 935 nets to route, chains 1,116 and 1,117; placed database read no pin over the slew limit on placement estimates (168 in run 020; `scripts/eco_probe.tcl`) |
+| Route of the functional ECO, run 021 (three detailed routes, 14 threads) | 0 DRC markers, 66,390 cells; before repair setup -18.9 ps (SS), hold -34.4 ps (FF), worst slew at its limit |
+| Timing ECO, recovery, finish, views (run 021) | setup +6.3 ps (SS), hold +10.0 ps (FF), 17.3 ps (TT), slew 6.3% under; 395 cells added in all (36 + 2 hold buffers, 24 slew buffers); 66,452 cells |
+| `signoff run signoff/lalibela_cce_v2.toml -j 8` on run 021's layout | SIGNOFF FAIL, 28 passed; `goals`: `cells_added` 395 (at most 378); `cells_moved` 0, `nets_rerouted` 1,286 (at most 1,412), setup and hold goals met; `record`: no version 2 row |
+| Own scripts on run 021's layout | all pass, every bad case refused, except `power-report`'s loop floor (carry-save to result +16.9 ps against +18.0) |
 
 ## Targets and results
 
@@ -197,32 +206,49 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   timer event issues, which the specification leaves free. Catching it would need a cycle-exact model of the
   dispatcher.
 - The bench assumes a four-entry output queue and two merge words in its check of a commit under a long stall.
-- Version 2 is not signed off: run 020 reached its functional ECO and route, not its sign-off run, its own
-  scripts on its layout or `signoff run --release` on its configuration. The `[frozen]` table's exception
-  names come from the ECO's log, and its goal on `nets_rerouted` is not set yet, since no layout of version 2
-  has given the figure.
-- Version 2 adds more cells than its stated bound: 376 against 330 (285 from the patch, 33 shift-mode hold
-  buffers, 55 slew buffers on the released nets that the new compares tap, 3 hold buffers; run 020). The bound
-  allowed for hold buffers only. It was not raised after the run, so `goals` will fail on `cells_added` until
-  the ECO script buffers the taps once per net or sizes their drivers up in place.
-- The plan buffers the result register's rate taps if the new compares' load takes the same-flow loop's slack
-  below release 1.2's (+9.2 ps read to carry-save, +18.0 ps carry-save to result at SS). The ECO script does not
-  buffer them. The loop's slack on version 2's final layout has not been measured (`make power-report` on it);
-  after the functional ECO's route, before the timing ECO, it read +10.6 ps read to carry-save and +15.9 ps
-  carry-save to result (run 020), 2.1 ps under release 1.2 on the second half.
+- Version 2 is not signed off (run 021). Its `goals` fail on `cells_added`: 395 against 378. The first bound,
+  330, counted the patch and hold buffers; run 020 added 376, and its layout also failed `frozen`, since the
+  timing ECO resized seven released inverters that legalization moved. Run 021 formed the compares' taps at the
+  result registers with 48 inverters, and the bound was restated before the run as 285 + 48 + 45 = 378. The
+  run then added 36 + 2 hold buffers and 24 slew buffers: 4 on two scan-enable nets that new flops joined, and 20
+  on ten released fanout nets that the patch does not touch, whose drivers release 1.2's recovery had moved to
+  RVT and which the release's timing ECO, run again here, judges on placement estimates 6% under the limit.
+  Neither bound counted those. The bound was not raised after the run. The next run needs the ECO script to
+  keep those nets inside the timing ECO's margin (a faster threshold voltage for their released drivers, in
+  place, and new flops on scan-enable nets with room) and a bound restated before it.
+- Version 2's rows in `runs/signoff.csv` come from a `--record` run of run 021's layout, which fails `goals`;
+  they are a reference for the next run's `record` check, not signed-off figures. `make signoff` passes
+  `SIGNOFF_FLAGS` to both configurations.
+- The plan keeps the same-flow loop's slack at or above release 1.2's at SS (+9.2 ps read to carry-save, +18.0 ps
+  carry-save to result). On run 021's final layout it reads +9.5 and +16.9 ps (run 020: +10.4 and +15.5), so
+  `power-report` fails its loop-floor line on version 2. On the worst path (`g_lane[2].u_lane.csa_carry[6]_reg`
+  to `result_state_word[2]_reg`) every cell delay equals release 1.2's within 0.4 ps; the launch clock arrives
+  1.4 ps later and the capture 1.0 ps later, and one net gained 0.1 fF. No fix is in the ECO script yet.
+- On run 021's layout the clock pin slew at TT reads 57.7 ps against the limit of 60 ps (release 1.2: 38.6 ps)
+  at `g_lane[0].u_lane.g_out_entry[1].stored[4]_reg/CLK`: the leaf that two new flops joined carries the same
+  capacitance as in run 020 (12.3 fF), where its slew was 29.3 ps, with the same driver and input slew, so the
+  difference lies in its rerouted wire (its resistance was not traced). Sign-off's `clocks` passed, with 2.3 ps
+  to spare.
+- Run 020's layout showed a port path that only the hand-off views catch: `s_axi_arvalid` to
+  `s_axi_rdata[1]_reg`, through the patch's rewired cone, read +13.4 ps in the flow and at sign-off (which credit
+  32.4 ps of common clock path) but -1.2 ps in the delivered views and -5.6 ps in flat timing at SS. Run 021's
+  placement read +28.1 ps in the flow before recovery and +13.5 ps in its views, and both own checks passed; the
+  ECO script does not guard that path.
 - An ACK increase takes the mean of rate and target and truncates it, so a rate that climbs back by increase steps
   stops one LSB short of `rate_max` (12,799,999 under the reset profile) and `rate_at_max` stays clear. The flag
   is set for a flow that is already at `rate_max`, on a first event and on a clamp. Whether the transmit
   scheduler wants a flow one LSB below `rate_max` treated as at the bound is open.
 - The ECO's detailed route stops on DRT-1231 at `u_dispatch.fifo_words[946]_reg/SE` (net19698) in release 1.2's
   own ECO, in run 018 and again in run 020, and costs a second route each time (about 25 minutes at eight threads
-  on run 020's machine). Version 2's route of its changes runs up to three times for the same reason.
-- All 28 new flops fall in the east band of chain 7, so balancing the chains hands 98 released flops westward and
-  changes every chain's length; a tester program for release 1.2 does not serve version 2.
+  on run 020's machine). Version 2's route of its changes stopped twice in runs 020 and 021, at that pin and then
+  at `g_lane[0].u_lane.g_out_entry[2].stored[51]_reg/D`, and routed clean at the third attempt.
+- All 28 new flops fall in the east band of chain 7, so balancing the chains hands released flops westward (96 in
+  run 021) and changes every chain's length; a tester program for release 1.2 does not serve version 2.
 - `eco/version2.tcl` repeats `flow/eco.tcl`'s short `net_pins` procedure (eight lines), since a shared file would
   change the release's ECO stage's inputs.
 - The release's own sign-off and own scripts were not run on run 020's rebuild of release 1.2; it rests on its
-  `final.odb` having run 018's MD5 sum.
+  `final.odb` having run 018's MD5 sum. `make signoff` as a whole, with both versions, has not been run through
+  on one build.
 
 ## Layout of the repository
 
@@ -251,6 +277,7 @@ make place       # synthesis, floorplan, power grid, scan, placement
 make signoff     # both versions to GDS and views, the sign-off run of each configuration and the own scripts on each layout
 make version2    # release 1.2 to GDS, then version 2 by its ECO on release 1.2's final database, to GDS and views in build/v2
 make version2-bench version2-function   # version 2's bench and four-state check, and its sign-off function checks
+make version2-image   # version 2's layout picture, the patch's cells drawn apart, in build/v2/flow/final.png
 make signoff SIGNOFF_FLAGS=--record   # the same, writing the run's figures into runs/signoff.csv
 make views       # hand-off views in build/views (GDS, LEF, netlist, SPEF, Liberty and SDC at SS, TT and FF)
 make power-report       # workload power at TT and the same-flow loop's setup at SS, before and after recovery, from a netlist simulation
