@@ -166,11 +166,11 @@ fanout nets of 32 loads that the patch does not touch (``net15880``, ``net15846`
 judges slew on the extraction (310 ps). The timing ECO judges slew on placement estimates, 6% under the Liberty's
 320 ps, after its setup swaps: ``scripts/eco_probe.tcl`` on run 021's ``eco_shift.odb`` (before the swaps,
 placement estimates for every net, ``FLOW_SLEW_LIMIT=300.8``) lists 73 pins over it, all on the two scan-enable
-nets and the net of ``_084047_/A``, so the ten fanout nets
-crossed the margin inside the timing ECO's session, after its 96 setup swaps; which swap or estimate moved each
-net was not traced. Release 1.2's own timing ECO buffered 11 nets for
-slew in the same way (``build/flow/eco.log``). So running the release's timing ECO again on a recovered database
-costs about 20 buffers whatever the patch, which neither bound allowed for.
+nets and the net of ``_084047_/A``, so the ten fanout nets crossed the margin inside the timing ECO's session,
+after its 96 setup swaps; which swap or estimate moved each net was not traced. Release 1.2's own timing ECO also
+buffered 11 nets for slew (``build/flow/eco.log``). So 20 of the buffers fall on nets that the patch does not
+touch, where the release's timing ECO, run again on release 1.2's recovered database, finds slew over its
+margin; neither bound allowed for them.
 
 Sign-off
 --------
@@ -191,10 +191,11 @@ Sign-off
    SIGNOFF FAIL lalibela_cce_v2 (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
 
 ``frozen``'s figures: 395 cells added, 25 removed, 230 resized (threshold-voltage swaps and ``fanout15639``), 0
-moved, 1,286 nets rerouted. ``rtl`` proves 8,906 of 9,005 registers' next states; the other 99, the carry-save
-sums, rest on 64 random runs of 20,000 cycles, as for release 1.2. The goals on moved cells, rerouted nets (at
-most 1,412), setup and hold pass. Mutants: 29 of 30 caught (96.7%), control 20 of 20, the survivor the release's. ``signoff run --release`` was not run, since the full run does not pass. A
-second run with ``--record`` (``--out build/v2/signoff/record``, 18:45 to 19:19) gave the same verdict on
+moved, 1,286 nets rerouted. ``rtl`` proves 8,906 of 9,005 registers' next states; the other 99 (carry-save sums
+among them) rest on 64 random runs of 20,000 cycles, as for release 1.2. The goals on moved cells, rerouted nets
+(at most 1,412), setup and hold pass. Mutants: 29 of 30 caught (96.7%), control 20 of 20, the survivor the
+release's dispatcher ``lane_count`` mutant. ``signoff run --release`` was not run, since the full run does not
+pass. A second run with ``--record`` (``--out build/v2/signoff/record``, 18:45 to 19:19) gave the same verdict on
 ``goals`` and the same figures but for one run time, and wrote version 2's 21 rows into ``runs/signoff.csv``, so
 that the next run's ``record`` compares with run 021's layout; it does not make run 021's figures signed off.
 
@@ -294,10 +295,13 @@ the figure, else the own script named):
 What is open
 ------------
 
-- ``cells_added`` 395 against 378, so version 2 is not signed off. About 20 of the 24 slew buffers come from
-  running the release's timing ECO again on a recovered database, and four from new flops on scan-enable nets
-  near the margin. The next run's ECO script can give those released drivers a faster threshold voltage in place
-  before the timing ECO, and choose scan-enable nets with room; its bound is to be restated before that run.
+- ``cells_added`` 395 against 378, so version 2 is not signed off. 20 of the 24 slew buffers fall on released
+  nets that the patch does not touch, whose drivers release 1.2's recovery moved to RVT, and four on two
+  scan-enable nets that new flops joined. The next run's ECO script could give such drivers back, in place, the
+  threshold voltage that release 1.2's timing ECO left them, and join new flops to scan-enable nets with room;
+  either is to be judged on the placed database first (the ten fanout nets cross the margin only after the
+  timing ECO's swaps, so ``scripts/eco_probe.tcl`` alone does not show them), and the bound restated before the
+  run.
 - The loop's carry-save-to-result half, +16.9 ps against the floor of +18.0 ps. On the worst path every cell
   delay is within 0.4 ps of release 1.2's; the launch clock is 1.4 ps later, the capture 1.0 ps, and
   ``_062551_``'s output net gained 0.1 fF. ``make power-report`` now checks the floor on version 2's final
