@@ -254,16 +254,16 @@ sign-off:
   version 2's database, and ``scan-shift-release-lengths``, the same test with release 1.2's lengths, is refused
   with 2,045 mismatches.
 - Fault 10: the ECO script balanced the chains at 1,116 and 1,117 flops (96 flops handed in run 021), and
-  ``check-floorplan-final`` passed on both layouts; the shift-mode hold of the new hops is +10.0 ps at FF at
+  ``check-floorplan-final`` passed on both layouts; the shift mode's worst hold is +10.0 ps at FF at
   sign-off.
 - Fault 11: ``frozen`` failed on run 020's layout, not on the tie cells, which the ``except`` list names, but on
   seven released inverters that the timing ECO resized for slew and legalization moved; the fill entry matched no
   change, since the check does not count fill. On run 021's layout, where the compares read new tap inverters
   at the result registers, ``frozen`` passed (6 of 6, 0 cells moved, 1,286 nets rerouted).
 - Fault 12: the fix is not enough. Run 020 added 376 cells against 330; the bound restated before run 021 as
-  378 (the patch's 285, 48 tap inverters, 45 for buffers) was missed again with 395, since the timing ECO, run
-  again on release 1.2's recovered database, buffers about ten released fanout nets for slew whatever the patch
-  (20 buffers), and four more on two scan-enable nets that new flops joined. ``goals`` fails on ``cells_added``.
+  378 (the patch's 285, 48 tap inverters, 45 for buffers) was missed again with 395: the timing ECO, run again
+  on release 1.2's recovered database, buffered ten released fanout nets that the patch does not touch (20
+  buffers) and two scan-enable nets that new flops joined (4). ``goals`` fails on ``cells_added``.
 
 The plan also placed ``CONFIG`` in the register port's read mux. It is formed in the profile block's read mux,
 as the specification's section "Units" says.
