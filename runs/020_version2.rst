@@ -174,3 +174,7 @@ mode, with the worst slew 5.9% under the limit. It has 66,433 cells, 351 more th
 removed). These are the flow's figures, not the sign-off command's. Recovery started at 14:26, and recovery,
 finish, views, the sign-off run and the own scripts on version 2's layout had not run when this record was last
 written.
+
+Recovery, finish and views of this layout completed at the start of run 021, which then read it with the sign-off
+command and the own scripts (``frozen`` failed on seven moved inverters, ``check-views`` and ``flat-timing`` on
+``s_axi_rdata[1]``); see ``runs/021_version2_taps.rst``.
