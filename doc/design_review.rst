@@ -33,7 +33,7 @@ First review
      - Each scanner is gated on its own lane only (its input queue and the per-lane count of waiting FIFO
        entries). Time is a 20-bit tick count with a programmable tick and a wrap-safe compare, and the
        specification states the lateness bound
-     - ``hotlane``, ``timers`` (deadline near the wrap)
+     - ``timers_lane``, ``timers_spread``, ``wrap`` (deadline near the wrap)
    * - ``rst_n`` freezes the register port instead of resetting it
      - high
      - ``rst_n`` stops ``axi_clk``, so a synchronous reset of the slave never acts while it is held, and a
@@ -42,7 +42,7 @@ First review
      - Every ready and valid output of both ports and every strobe into the core is gated by its domain's
        synchronizer output. ``rst_n`` aborts register-port transfers. The interface page gives each reset's
        minimum length and first answer
-     - ``core_reset``, ``axi_reset``, ``both_resets``, the four-state Icarus run
+     - ``reset_core`` (both resets together too), ``reset_port``, the four-state Icarus run
    * - A profile rewritten during traffic is seen half-written
      - medium
      - Moving profile 2's rate bounds from [1,000, 10,000] to [20,000, 100,000], minimum first, leaves the
@@ -74,7 +74,7 @@ First review
      - During the 512-cycle clear scanners read uncleared words, and after it every deadline is zero and past, so
        all 1,024 flows fire with no event ever seen
      - Scanners stay off until the clear ends and skip words whose armed bit is clear. The first event sets it
-     - ``clear``, the four-state Icarus run
+     - ``reset_core``, the four-state Icarus run
 
 Second reading
 --------------
@@ -94,7 +94,7 @@ Second reading
        issue was returned only when the merge sent a result, so after four such races the lane never issues again
      - A dropped timer event returns its credit at edge 6. The lane asserts that credits, events in flight and
        queue entries add up to four
-     - ``timer_races``, the credit assertion in every run
+     - ``races``, the credit assertion in every run
    * - A busy lane starves its own timers without limit
      - high
      - One flow at 744 events per 1,000 cycles keeps its lane's queue full, so every read slot is used and the
@@ -102,27 +102,27 @@ Second reading
      - Scans use read slots whose event forwards its timer word, and after ``SCAN_WAIT`` read slots without a scan
        the scanner takes one. A pending timer event also goes first after ``SCAN_WAIT`` slots. The bound is derived
        in the specification, section "Timers"
-     - ``hotlane``
+     - ``timers_lane``
    * - A stale scan applies the old profile and writes it back
      - medium
      - An ACK moves flow F from profile 2 to 5 while the scanner holds F's old word with index 2. The increase is
        still due, so the timer event applies profile 2 and stores index 2 again
      - The lane compares the timer event's index with the index in the forwarded or read word and drops the timer
        event on a mismatch, keeping the words. A later scan retries
-     - ``timer_races``
+     - ``races``
    * - A register-port reset can cut a commit in half
      - medium
      - ``s_axi_aresetn`` asserted close to a core edge drops the gated commit strobe inside the setup window of the
        active copy's gate, so some bits load and others do not
      - The register port's synchronizer takes ``s_axi_aresetn`` as data, so both edges of that reset are
        synchronized to ``axi_clk``. Only ``rst_n`` asserts at once
-     - ``axi_reset``, the crossings check
+     - ``reset_port``, the crossings check
    * - Merge priority can hold an event update behind a timer update
      - medium
      - Lane 0's queue holds a timer update ahead of a CNP's update while lanes 1 to 3 stay backlogged with event
        updates, so a merge that prefers event updates never serves lane 0
      - The merge is round-robin over lanes with a queued update, whatever its cause
-     - ``merge``
+     - ``races``
 
 Review of the two-lane plan
 ---------------------------
@@ -180,8 +180,10 @@ its cause.
      - The synchronized reset reaches the port two ``axi_clk`` edges after the pin falls
      - None. Gating the valid outputs by the pin makes a path from an asynchronous input straight to an output,
        which the 500 ps input and 1,250 ps output budgets cannot hold, and the synchronized assertion is what keeps
-       a commit whole. The interface page states that the outputs fall two or three ``axi_clk`` edges late and that
-       the master ignores them while it is in reset
+       a commit whole. The interface page states that the outputs fall two or three ``axi_clk`` edges late, that
+       the master ignores them while it is in reset, and that the pin stays low for at least 3 ``axi_clk``
+       cycles, so that the port is in reset before the master leaves it even when the fall misses the first
+       synchronizer stage's setup window
      - ``reset_port``
    * - ``TICK`` = 0 and a period of zero
      - low

@@ -180,8 +180,10 @@ Resets
 ------
 
 ``rst_n`` and ``s_axi_aresetn`` are asynchronous inputs and may come from any source. ``rst_n`` must stay low for
-at least 2 core cycles (2.5 ns) and ``s_axi_aresetn`` for at least 2 ``axi_clk`` cycles (5 ns). The first cycle
-in which each port answers afterwards is in the interface page. ``rst_n`` resets the register
+at least 2 core cycles (2.5 ns) and ``s_axi_aresetn`` for at least 3 ``axi_clk`` cycles (7.5 ns). A fall of
+``s_axi_aresetn`` inside the setup window of the synchronizer's first stage reaches the port one ``axi_clk`` edge
+late, and with a shorter pulse a master that leaves reset with the pin could then take the response of a transfer
+that the reset abandoned. The first cycle in which each port answers afterwards is in the interface page. ``rst_n`` resets the register
 port too, so the NIC must reset its register master whenever it asserts ``rst_n``. After ``rst_n`` the register
 port answers within eight cycles, and profiles may be programmed while the lanes clear their memories.
 ``event_ready`` rises only once the clear has ended, about 512 cycles after release.

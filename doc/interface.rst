@@ -274,7 +274,8 @@ ignored. Bits that a table does not list read as zero and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``ready``, set once every lane has cleared its memories
+     - Bit 0 ``ready``, set once every lane has cleared its memories, at the ``clk`` edge at which
+       ``event_ready`` rises after ``rst_n``
    * - 0x014
      - ``TIME``
      - RO
@@ -364,10 +365,13 @@ Register-port transfers
 
 The slave serves one transfer at a time. While it is idle, ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are high, so a request is taken at the first ``axi_clk`` edge at which it is valid. The write
-address and the write data may arrive together or apart, and the first one is held until the other comes. The
-response follows in the next ``axi_clk`` cycle and is held until ``s_axi_bready`` or ``s_axi_rready``, and the
-ready outputs stay low until then. A write is performed in the ``axi_clk`` cycle in which its ``s_axi_bvalid``
-rises, and reaches the core registers at the next core clock edge.
+address and the write data may arrive together or apart, and the first one is held until the other comes.
+``s_axi_bvalid`` or ``s_axi_rvalid`` is high from the ``axi_clk`` edge at which the request is taken (for a write,
+its second half), or, for a read held behind a write, from the edge at which the write's response is taken. It is
+held until ``s_axi_bready`` or ``s_axi_rready``, and the ready outputs are low until then and high again from the
+edge at which the last response is taken. A write is performed in the ``axi_clk`` cycle in which its
+``s_axi_bvalid`` rises, and reaches the core registers at the next core clock edge. A read returns the value that
+the register holds just before the ``axi_clk`` edge at which its ``s_axi_rvalid`` rises.
 
 A field changes only where its byte strobe is set. A write to a counter clears it when any strobe bit is set. A
 write to a read-only register is ignored and answered with OKAY. An address that the map does not list answers
@@ -395,7 +399,8 @@ Where requests meet
    * - ``COMMIT`` with several bits set
      - Every named profile is copied at the same edge
    * - A counter is cleared in a cycle in which it also counts
-     - The counter reads zero afterwards, so that one count is lost
+     - The counter reads zero afterwards, so one count is lost. It is a count at a ``clk`` edge within one
+       edge of the one at which the clear's ``s_axi_bvalid`` rises, and which of them is free
    * - An event and a timer event of one flow in one lane
      - They are applied one after the other in the lane's issue order, each to the result of the other. Which goes
        first is free. A timer event whose deadlines are no longer due, or whose profile index differs from the
@@ -422,14 +427,15 @@ Resets
      - The whole block: the core domain, the clock divider (``axi_clk`` stops) and the register port. Profiles,
        ``TICK``, counters and time return to their reset values and the memories are cleared again
      - Register port: accepts a transfer from the 9th ``clk`` rising edge after ``rst_n`` rises at the latest.
-       Event port: ``event_ready`` rises between 514 and 530 ``clk`` cycles after ``rst_n`` rises, once every lane
-       has cleared its 256 entries
+       Event port: ``event_ready`` rises at one of the 514th to 530th ``clk`` rising edges after ``rst_n`` rises,
+       once every lane has cleared its 256 entries
    * - ``s_axi_aresetn``
-     - 2 ``axi_clk`` cycles (4 core cycles, 5 ns)
+     - 3 ``axi_clk`` cycles (6 core cycles, 7.5 ns)
      - The register port alone. Profiles, ``TICK``, counters and the lanes keep their state and keep running
      - Accepts a transfer from the 4th ``axi_clk`` rising edge after ``s_axi_aresetn`` rises at the latest
 
-While ``rst_n`` is low, ``event_ready``, ``upd_valid``, ``axi_phase`` and every ready and valid output of the
+Edges after a reset are counted from the first rising edge after the pin rises, which is the 1st. While
+``rst_n`` is low, ``event_ready``, ``upd_valid``, ``axi_phase`` and every ready and valid output of the
 register port are low, and they fall as soon as ``rst_n`` falls. While the register port is in reset its ready
 and valid outputs are low. Because ``s_axi_aresetn`` is synchronized on both edges, its ready and valid outputs
 fall at the second or third ``axi_clk`` rising edge after the pin falls, not at once. As AXI requires, the master
