@@ -221,18 +221,26 @@ event does not need for its timer SRAM. That is a slot where nothing issues, or 
 word from the result register. After ``SCAN_WAIT`` (8) read slots without a scan read, the scanner takes the next
 read slot's timer read even from a waiting event, which then waits a slot unless it forwards its timer word. A word whose armed bit is clear, or whose deadlines are not due, is skipped.
 A due word becomes the scanner's pending timer event, and the walk pauses until it has issued. The pending event
-issues in a read slot when the lane's input queue is empty and no FIFO entry waits for the lane, or when it has
-waited ``SCAN_WAIT`` read slots, and it needs an output credit like any event. The scanners stay off until the
-memory clear has ended.
+issues in a read slot when the lane's input queue is empty and no FIFO entry waits for the lane. While time runs
+it also goes ahead of waiting events once it has waited ``SCAN_WAIT`` read slots that began with the lane holding
+an output credit, which are the slots in which the lane could have issued. Like any event it needs an output
+credit. So a lane with events waiting sends at least ``SCAN_WAIT`` event updates between two of its timer
+updates, and its timers take at most one of every ``SCAN_WAIT`` + 1 of its updates, however slowly the scheduler
+takes them. The scanners stay off until the memory clear has ended. Release 1.2 counts every read slot toward the
+pending event's wait, with or without a credit, and lets the event go ahead with time stopped too.
 
-Lateness bound. While ``upd_ready`` stays high, a due deadline is applied within 1024 x (``SCAN_WAIT`` + 1) + 32 =
-9,248 core cycles after ``TIME`` reaches it, which is 37 ticks at the reset ``TICK``. The walk needs at most 256
-scan reads, each at most ``SCAN_WAIT`` + 1 read slots apart, and each pending event delays the walk by at most
-``SCAN_WAIT`` + 1 read slots more. That is 512 x (``SCAN_WAIT`` + 1) read slots of two cycles. When an ACK or
-RTT sample moves the flow to another profile between the scan read and the timer event, the timer event is
-dropped and the deadline waits for the next walk, so the bound is then twice as long, 18,496 cycles. While
-``upd_ready`` is low the bound grows by the time it was low. A lane fed beyond its own rate loses at most two read
-slots in ``SCAN_WAIT`` + 2 to its timers.
+Lateness bound. The walk needs at most 256 scan reads, each at most ``SCAN_WAIT`` + 1 read slots apart, and each
+pending event delays the walk until it issues, which takes at most ``SCAN_WAIT`` + 1 read slots that begin with
+an output credit. A lane whose read slots all begin with a credit thus presents the timer update of a due deadline
+at the update port within 512 x (``SCAN_WAIT`` + 1) read slots of two cycles and 32 cycles more, 1024 x
+(``SCAN_WAIT`` + 1) + 32 = 9,248 core cycles after ``TIME`` reaches it, which is 37 ticks at the reset ``TICK``.
+While ``upd_ready`` stays high, a lane without a credit holds at least two updates in its output queue and the
+merge takes one within ``LANES`` cycles, so at most two read slots in a row begin without a credit, and the bound
+is 2048 x (``SCAN_WAIT`` + 1) + 32 = 18,464 cycles. When an ACK or RTT sample moves the flow to another profile
+between the scan read and the timer event, the timer event is dropped and the deadline waits for the next walk,
+so each such move adds the bound once more (9,248 or 18,464 cycles). While ``upd_ready`` is low the bound grows by
+the time it was low. A lane fed beyond its own rate loses at most two read slots in ``SCAN_WAIT`` + 2 to its
+timers.
 
 Forced slots cost throughput only while a lane has an event waiting in every read slot, which a spread load of
 one event per cycle over three lanes never causes. While time stands still (``TICK`` = 0) the scanner takes no

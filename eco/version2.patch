@@ -1,7 +1,41 @@
 diff -ruN a/rtl/cce_lane.sv b/rtl/cce_lane.sv
 --- a/rtl/cce_lane.sv
 +++ b/rtl/cce_lane.sv
-@@ -870,6 +870,8 @@
+@@ -29,6 +29,7 @@
+   input  logic [PROFILES*PROFILE_WORDS*32-1:0] profiles,
+   input  logic [TIME_BITS-1:0]                 now,
+   input  logic                                 time_running,
++  input  logic                                 time_running_next,
+ 
+   output logic                                 out_valid,
+   input  logic                                 out_ready,
+@@ -195,6 +196,7 @@
+   logic [PROFILE_INDEX_BITS-1:0] pending_profile;
+   logic                          pending_forced;
+   logic                          issue_timer;
++  logic                          credit_available;
+   logic [TIMER_WORD_BITS-1:0]    timer_rdata;
+ 
+   cce_timer_scan u_scan (
+@@ -206,7 +208,9 @@
+     .timer_word      (timer_rdata),
+     .now             (now),
+     .time_running    (time_running),
++    .time_running_next(time_running_next),
+     .pending_taken   (issue_timer),
++    .credit_available(credit_available),
+     .read_enable     (scan_read),
+     .read_address    (scan_address),
+     .scan_forced     (scan_forced),
+@@ -223,7 +227,6 @@
+   logic [ENTRY_BITS-1:0]         candidate_entry;
+   logic [PROFILE_INDEX_BITS-1:0] candidate_profile;
+   logic                          candidate_forwards;
+-  logic                          credit_available;
+   logic                          issue_event;
+   logic                          issue_take;
+   logic [2:0]                    credits;
+@@ -870,6 +873,8 @@
  
    // Output queue
    typedef struct packed {
@@ -10,7 +44,7 @@ diff -ruN a/rtl/cce_lane.sv b/rtl/cce_lane.sv
      logic [1:0]            cause;
      logic                  increase;
      logic                  decay;
-@@ -891,6 +893,15 @@
+@@ -891,6 +896,15 @@
    assign out_pop = out_valid && out_ready;
    assign out_valid = out_count != 3'd0;
  
@@ -26,7 +60,7 @@ diff -ruN a/rtl/cce_lane.sv b/rtl/cce_lane.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        out_write_pointer <= '0;
-@@ -921,6 +932,8 @@
+@@ -921,6 +935,8 @@
        stored.cause <= result_cause;
        stored.increase <= result_increase;
        stored.decay <= result_decay;
@@ -35,7 +69,7 @@ diff -ruN a/rtl/cce_lane.sv b/rtl/cce_lane.sv
        stored.entry <= result_entry;
        stored.rate <= result_rate;
        stored.window <= result_window;
-@@ -936,6 +949,8 @@
+@@ -936,6 +952,8 @@
      out_update[UPDATE_CAUSE_LSB +: 2] = out_head.cause;
      out_update[UPDATE_INCREASE_BIT] = out_head.increase;
      out_update[UPDATE_DECAY_BIT] = out_head.decay;
@@ -44,7 +78,7 @@ diff -ruN a/rtl/cce_lane.sv b/rtl/cce_lane.sv
      out_update[UPDATE_FLOW_LSB +: LANE_BITS] = LANE_FIELD;
      out_update[UPDATE_FLOW_LSB + LANE_BITS +: ENTRY_BITS] = out_head.entry;
      out_update[UPDATE_RATE_LSB +: VALUE_BITS] = out_head.rate;
-@@ -963,6 +978,7 @@
+@@ -963,6 +981,7 @@
    credit_invariant: assert property (@(posedge clk) disable iff (!rst_n) credit_total == 4'(CREDITS));
    out_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !out_push || out_pop || out_count != 3'(OUT_DEPTH));
    in_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !in_push || in_count != 2'd2);
@@ -73,6 +107,141 @@ diff -ruN a/rtl/cce_pkg.sv b/rtl/cce_pkg.sv
    localparam logic [15:0] TICK_RESET = 16'd256;
  
    // Profile reset values, word 7 first
+diff -ruN a/rtl/cce_profiles.sv b/rtl/cce_profiles.sv
+--- a/rtl/cce_profiles.sv
++++ b/rtl/cce_profiles.sv
+@@ -33,7 +33,8 @@
+ 
+   output logic [PROFILES*PROFILE_WORDS*32-1:0] profiles,
+   output logic [TIME_BITS-1:0]                 now,
+-  output logic                                 time_running
++  output logic                                 time_running,
++  output logic                                 time_running_next
+ );
+ 
+   // Implemented bits of each profile word, word 7 first
+@@ -59,6 +60,7 @@
+   logic [2:0]                    write_word;
+   logic [31:0]                   byte_mask;
+   logic                          tick_write;
++  logic [15:0]                   tick_written;
+   logic                          commit_write;
+   logic                          accepted_clear;
+   logic                          dropped_clear;
+@@ -145,12 +147,13 @@
+   end
+ 
+   // Tick and time
++  assign tick_written = {write_strb[1] ? write_data[15:8] : tick[15:8], write_strb[0] ? write_data[7:0] : tick[7:0]};
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       tick <= TICK_RESET;
+     end else if (tick_write) begin
+-      tick[7:0] <= write_strb[0] ? write_data[7:0] : tick[7:0];
+-      tick[15:8] <= write_strb[1] ? write_data[15:8] : tick[15:8];
++      tick <= tick_written;
+     end
+   end
+ 
+@@ -222,5 +225,6 @@
+   assign read_error = !address_listed(read_addr[11:2]);
+ 
+   assign time_running = tick != '0;
++  assign time_running_next = tick_write ? tick_written != '0 : time_running;
+ 
+ endmodule
+diff -ruN a/rtl/cce_timer_scan.sv b/rtl/cce_timer_scan.sv
+--- a/rtl/cce_timer_scan.sv
++++ b/rtl/cce_timer_scan.sv
+@@ -3,8 +3,10 @@
+ // The scanner walks the lane's 256 timer words, reading one in each read slot that the lane leaves free on the
+ // timer memory, and checks the word in the following write cycle. An armed word with a due deadline becomes the
+ // pending timer event, and the walk pauses until the lane has issued it. After SCAN_WAIT read slots without a
+-// read the scanner asks the lane for the next slot, and a pending event asks for one after waiting as long.
+-// While time stands still no deadline can come due, so the scanner then takes no slot from a waiting event.
++// read the scanner asks the lane for the next slot. A pending event asks for one after waiting SCAN_WAIT read
++// slots at whose start the lane held an output credit, that is slots in which the lane could have issued, so a
++// lane short of credits still gives most of them to its waiting events. While time stands still no deadline can
++// come due, so the scanner then takes no slot from a waiting event, neither for a read nor for a pending event.
+ module cce_timer_scan
+   import cce_pkg::*;
+ (
+@@ -16,7 +18,9 @@
+   input  logic [63:0]          timer_word,
+   input  logic [TIME_BITS-1:0] now,
+   input  logic                 time_running,
++  input  logic                 time_running_next,
+   input  logic                 pending_taken,
++  input  logic                 credit_available,
+   output logic                 read_enable,
+   output logic [7:0]           read_address,
+   output logic                 scan_forced,
+@@ -33,6 +37,7 @@
+   logic                 check_valid;
+   logic [WAIT_BITS-1:0] idle_slots;
+   logic [WAIT_BITS-1:0] pending_wait;
++  logic                 credit_held;
+ 
+   assign walking = enable && !pending_valid;
+   assign read_enable = read_cycle && walking && slot_free;
+@@ -80,6 +85,15 @@
+     end
+   end
+ 
++  // Output credit at the start of each read slot, taken in the write cycle in which the lane chooses its issue
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      credit_held <= 1'b0;
++    end else if (!read_cycle) begin
++      credit_held <= credit_available;
++    end
++  end
++
+   // Pending timer event
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -90,7 +104,10 @@
+       pending_wait <= '0;
+     end else if (pending_taken) begin
+       pending_valid <= 1'b0;
+-    end else if (read_cycle && pending_valid && !pending_forced) begin
++    end else if (!time_running_next) begin
++      // Cleared at the edge at which TICK becomes 0, so that no pending event is forced while time stands still
++      pending_wait <= '0;
++    end else if (read_cycle && pending_valid && credit_held && !pending_forced) begin
+       pending_wait <= pending_wait + 1'b1;
+     end
+   end
+diff -ruN a/rtl/lalibela_cce.sv b/rtl/lalibela_cce.sv
+--- a/rtl/lalibela_cce.sv
++++ b/rtl/lalibela_cce.sv
+@@ -76,6 +76,7 @@
+   logic [PROFILES*PROFILE_WORDS*32-1:0] profiles;
+   logic [TIME_BITS-1:0]                 now;
+   logic                                 time_running;
++  logic                                 time_running_next;
+ 
+   // Resets and clocks
+   cce_reset_sync u_core_reset (
+@@ -151,6 +152,7 @@
+       .profiles(profiles),
+       .now(now),
+       .time_running(time_running),
++      .time_running_next(time_running_next),
+       .out_valid(lane_out_valid[i]),
+       .out_ready(lane_out_ready[i]),
+       .out_update(lane_update[i*64 +: 64]),
+@@ -230,7 +232,8 @@
+     .timer_sent(timer_sent),
+     .profiles(profiles),
+     .now(now),
+-    .time_running(time_running)
++    .time_running(time_running),
++    .time_running_next(time_running_next)
+   );
+ 
+   // Scan chains are stitched by the layout
 diff -ruN a/tb/cce_model_pkg.sv b/tb/cce_model_pkg.sv
 --- a/tb/cce_model_pkg.sv
 +++ b/tb/cce_model_pkg.sv
