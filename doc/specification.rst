@@ -224,9 +224,10 @@ A due word becomes the scanner's pending timer event, and the walk pauses until 
 issues in a read slot when the lane's input queue is empty and no FIFO entry waits for the lane. While time runs
 it also goes ahead of waiting events once it has waited ``SCAN_WAIT`` read slots that began with the lane holding
 an output credit, which are the slots in which the lane could have issued. Like any event it needs an output
-credit. So a lane with events waiting sends at least ``SCAN_WAIT`` event updates between two of its timer
-updates, and its timers take at most one of every ``SCAN_WAIT`` + 1 of its updates, however slowly the scheduler
-takes them. The scanners stay off until the memory clear has ended. Release 1.2 counts every read slot toward the
+credit. So while a lane's input queue holds an event at every read slot that begins with a credit, the lane
+sends at least ``SCAN_WAIT`` event updates between two of its timer updates, and its timers take at most one of
+every ``SCAN_WAIT`` + 1 of its updates, however slowly the scheduler takes them. Events of the lane that still
+wait in the shared FIFO behind another lane's event do not count, since the lane could not issue them. The scanners stay off until the memory clear has ended. Release 1.2 counts every read slot toward the
 pending event's wait, with or without a credit, and lets the event go ahead with time stopped too.
 
 Lateness bound. The walk needs at most 256 scan reads, each at most ``SCAN_WAIT`` + 1 read slots apart, and each

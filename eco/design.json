@@ -57,7 +57,9 @@
       "+test=races",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_port",
-      "+test=tick_zero"
+      "+test=tick_zero",
+      "+test=backpressure",
+      "+test=tick_stopped"
     ]
   },
   "spec": "doc/specification.rst",
