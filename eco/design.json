@@ -49,7 +49,7 @@
       "+test=workload",
       "+test=laws,bounds",
       "+test=timers_spread",
-      "+test=timers_lane",
+      "+test=timers_lane,backpressure",
       "+test=wrap",
       "+test=commit",
       "+test=stalls",
@@ -57,9 +57,7 @@
       "+test=races",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_port",
-      "+test=tick_zero",
-      "+test=backpressure",
-      "+test=tick_stopped"
+      "+test=tick_zero,tick_stopped"
     ]
   },
   "spec": "doc/specification.rst",
