@@ -341,9 +341,10 @@ def main():
     flops = []
     for name in added:
         master, pins = resynthesized.instances[name]
-        gate_name, _ = resynthesized.driver[pins["CLK"]]
+        gate_name, gate_pin = resynthesized.driver[pins["CLK"]]
+        clock = {"port": gate_pin} if gate_name == "port" else {"gate": gate_name}
         flops.append({"name": name, "master": master, "D": reference(pins["D"]), "QN": {"new": new_net(pins["QN"])},
-                      "clock_gate": gate_name})
+                      "clock": clock})
     rewired = [{"inst": name, "pin": "D", "net": reference(new_registers[name]["D"])} for name in changed]
     ports = [{"port": port, "net": reference(port)} for port in outputs]
     patch = {"flops": flops, "cells": new_cells, "rewired": rewired, "ports": ports,

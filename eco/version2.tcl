@@ -1,9 +1,9 @@
 # Version 2 as a functional ECO on release 1.2's final database
 # The patch (eco/netlist_patch.py) lists the new registers, the logic copied from the
-# resynthesized netlist in front of them, the two registers whose next state changed and
-# the two output ports that the new registers drive. Every routed cell stays where it is:
+# resynthesized netlist in front of them, the registers whose next state changed and the
+# output ports that the new registers drive. Every routed cell stays where it is:
 # fill is taken out, the new cells are legalized with the rest locked, the new flops join
-# the clock tree at its nearest leaf of their own clock gate and the scan chains by
+# the clock tree at the nearest leaf of their own clock and the scan chains by
 # eco/version2_scan.tcl, and the changed nets are routed by flow/eco_route.tcl.
 source flow/open.tcl
 package require json
@@ -129,14 +129,14 @@ foreach cell [dict get $patch cells] {
 # Each register of the resynthesized netlist becomes the scan flop of the same drive
 # and threshold voltage, as the release's flops did.
 set new_flops {}
-set flop_gates {}
+set flop_clocks {}
 foreach flop [dict get $patch flops] {
     regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} [dict get $flop master] -> drive vt
     set name [dict get $flop name]
     set inst [odb::dbInst_create $block [find_master SDFHx${drive}_ASAP7_75t_$vt] $name]
     [$inst findITerm D] connect [patch_net [dict get $flop D]]
     [$inst findITerm QN] connect [patch_net [dict get $flop QN]]
-    dict set flop_gates $name [dict get $flop clock_gate]
+    dict set flop_clocks $name [dict get $flop clock]
     lappend new_flops $inst
     lappend new_cells $inst
 }
@@ -361,9 +361,40 @@ puts [format "eco: %d logic cells and %d flops placed, at most %.1f um from thei
     [expr {[llength $new_cells] - [llength $new_flops]}] [llength $new_flops] $moved]
 
 # Clock and scan enable
-# A new flop takes the leaf of its own clock gate whose driver lies nearest, among the
-# leaves that already clock flops, so the tree gets no new buffer and the leaf's polarity
-# is the flops'. Its scan enable is that of the nearest flop on the same leaf.
+# A new flop takes the leaf of its own clock gate (or of the ungated tree, for a flop on
+# the clock port) whose driver lies nearest, among the leaves that already clock flops,
+# so the tree gets no new buffer and the leaf's polarity is the flops'. Its scan enable is that of the nearest flop on the same leaf whose
+# enable net has fewer loads than the placement's fanout limit, else of the nearest such
+# flop anywhere: run 021 joined two enable nets already at 32 loads or more, and the
+# timing ECO buffered both for slew.
+set enable_fanout_max 32
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+proc enable_with_room {inst candidates} {
+    global enable_fanout_max
+    set best ""
+    foreach other $candidates {
+        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} {
+            continue
+        }
+        set net [[$other findITerm SE] getNet]
+        if {$net eq "NULL" || [load_count $net] >= $enable_fanout_max} {
+            continue
+        }
+        set length [distance $inst $other]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $net]
+        }
+    }
+    return [lindex $best 1]
+}
 proc clock_leaves {net} {
     set leaves {}
     set flops 0
@@ -394,12 +425,20 @@ proc distance {inst other} {
     return [expr {abs($x - $other_x) + abs($y - $other_y)}]
 }
 foreach inst $new_flops {
-    set gate [$block findInst [dict get $flop_gates [$inst getName]]]
-    if {$gate eq "NULL"} {
-        error "clock gate [dict get $flop_gates [$inst getName]] not found"
+    set clock [dict get $flop_clocks [$inst getName]]
+    if {[dict exists $clock port]} {
+        set root [[$block findBTerm [dict get $clock port]] getNet]
+        set source "port [dict get $clock port]"
+    } else {
+        set gate [$block findInst [dict get $clock gate]]
+        if {$gate eq "NULL"} {
+            error "clock gate [dict get $clock gate] not found"
+        }
+        set root [[$gate findITerm GCLK] getNet]
+        set source [$gate getName]
     }
     set best ""
-    foreach leaf [clock_leaves [[$gate findITerm GCLK] getNet]] {
+    foreach leaf [clock_leaves $root] {
         foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} {
                 set length [distance $inst [$iterm getInst]]
@@ -410,26 +449,45 @@ foreach inst $new_flops {
         }
     }
     if {$best eq ""} {
-        error "[$gate getName] has no leaf that clocks flops"
+        error "$source has no leaf that clocks flops"
     }
     lassign $best length leaf driver
     [$inst findITerm CLK] connect $leaf
-    set nearest ""
-    foreach iterm [$leaf getITerms] {
-        set other [$iterm getInst]
-        if {$other ne $inst && [string match SDFH* [[$other getMaster] getName]]} {
-            if {$nearest eq "" || [distance $inst $other] < [distance $inst $nearest]} {
-                set nearest $other
-            }
-        }
+    set enable [enable_with_room $inst [lmap iterm [$leaf getITerms] {$iterm getInst}]]
+    if {$enable eq ""} {
+        set enable [enable_with_room $inst [$block getInsts]]
     }
-    [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
-    puts [format "eco: %s on %s, %.1f um from its driver %s" [$inst getName] [$leaf getName] \
-        [expr {double($length) / $microns}] [$driver getName]]
+    if {$enable eq ""} {
+        error "no scan enable net with fewer than $enable_fanout_max loads"
+    }
+    [$inst findITerm SE] connect $enable
+    puts [format "eco: %s on %s, %.1f um from its driver %s, scan enable %s (%d loads)" [$inst getName] \
+        [$leaf getName] [expr {double($length) / $microns}] [$driver getName] [$enable getName] [load_count $enable]]
 }
 
 # Scan chains
 source eco/version2_scan.tcl
+
+# Drivers of wide nets
+# Release 1.2's recovery moved the buffers of many 32-load nets from LVT to RVT, judging
+# slew on the extraction. The timing ECO judges slew on placement estimates with a
+# margin of 6%, and on run 021 it buffered ten such nets that the patch does not touch
+# (20 buffers) after its setup swaps. Those buffers go back to LVT in place, where the
+# timing ECO found them, and recovery may move them up again on the extraction.
+set restored 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [load_count $net] < $enable_fanout_max - 2} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUFx\w+)_ASAP7_75t_R$} [[$driver getMaster] getName] -> base]} {
+        continue
+    }
+    if {[dict exists $routed_cells [$driver getName]] && [$driver swapMaster [find_master ${base}_ASAP7_75t_L]]} {
+        incr restored
+    }
+}
+puts "eco: $restored buffers of nets with [expr {$enable_fanout_max - 2}] loads or more back to LVT"
 
 # Nets to route
 # The nets whose pins changed lose their wires; the new ones have none.
