@@ -478,8 +478,10 @@ Version 2
 ---------
 
 Version 2 is made as a functional ECO on release 1.2, because the NIC top already integrates that release. Its
-RTL change is the rate-bound flags in the lanes and the merge (see "The lane pipeline") and ``VERSION`` 2, which
-reaches ``CONFIG`` in the profile block's read mux.
+RTL changes are the rate-bound flags in the lanes and the merge (see "The lane pipeline"), ``VERSION`` 2, which
+reaches ``CONFIG`` in the profile block's read mux, and the timer scanner's count of a pending event's wait (see
+"Timers"). The count's compare stays as it was, and only the count's next state changes, so that the issue logic
+behind it keeps its cells.
 
 The frozen RTL of release 1.2 stays in ``rtl/``, and its testbench and flow stay as they are, so ``make signoff``
 still rebuilds release 1.2. Version 2's changes to the RTL, the reference model and the testbench are a patch,
@@ -487,14 +489,17 @@ still rebuilds release 1.2. Version 2's changes to the RTL, the reference model 
 
 The layout starts from release 1.2's final database. ``eco/netlist_patch.py`` compares the resynthesized netlist
 of the patched copy with release 1.2's final netlist and lists the new flops, the new logic in front of them, the
-two read-data registers whose next state changed (the ``CONFIG`` version bits) and the two output ports that the
-new flops now drive. ``eco/version2.tcl`` applies that patch. It takes out fill, places the new cells in the free
-space next to their loads with every routed cell fixed, joins each new flop to the nearest leaf of its own clock
-gate, which release 1.2 already has, and removes the two tie cells of ``upd_data[59:58]``. Within that session
+registers whose next state changed (the ``CONFIG`` version bits and the lanes' wait counts) and the two output
+ports that the new flops now drive. ``eco/version2.tcl`` applies that patch. It takes out fill, places the new
+cells in the free space next to their loads with every routed cell fixed, joins each new flop to the nearest leaf
+of its own clock gate, which release 1.2 already has, or of the ungated tree, and removes the two tie cells of
+``upd_data[59:58]`` and the dead cones of the rewired registers. Within that session
 ``eco/version2_scan.tcl`` stitches the new flops into the scan chains and hands boundary flops westward from
 chain to chain with short restitches, until the chains are balanced within one flop again. The release's ECO
 router then routes the changed nets. The routed result goes through release 1.2's timing ECO, leakage recovery
-and finish stages, and ``make version2`` builds it to GDS and the hand-off views.
+and finish stages, and ``make version2`` builds it to GDS and the hand-off views. After recovery,
+``eco/version2_loop.tcl`` moves cells on the same-flow loop's worst paths one threshold voltage down until each
+half of the loop is back at its slack in release 1.2 (+9.2 and +18.0 ps at SS), which the plan keeps as a floor.
 
 Version 2 has its own sign-off configuration, ``signoff/lalibela_cce_v2.toml``, with the same locked limits. It
 names the patched RTL and its resynthesized netlist, no longer allows ``upd_data[59:58]`` as constant outputs, and
