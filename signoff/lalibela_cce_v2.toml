@@ -52,43 +52,50 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "AXI responses are only OKAY or SLVERR"
 
 # The ECO keeps release 1.2's ports, pin shapes and order, outline and every placed cell
-# but those listed: the two tie cells of upd_data[59:58], whose ports the new output
-# flops drive, and the released cones of s_axi_rdata[1:0]_reg, whose next state now
-# reads version 2 and which the patch rebuilt. Fill is taken out where the new cells go
-# and placed again; the check does not count it (run 020's layout: "FILLER_*" matched no
-# change), so it is not listed.
+# but those listed, as the functional ECO's log names them: the two tie cells of
+# upd_data[59:58], whose ports the new output flops drive, and the released cones of the
+# registers whose next state the patch rebuilt (s_axi_rdata[1:0]_reg and the lanes' wait
+# counts, u_scan.pending_wait[3:0]_reg). Fill is taken out where the new cells go and
+# placed again; the check does not count it.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_100510_", "_100511_",
-    "_094476_", "_094477_", "_094478_", "_094479_", "_094480_", "_094573_", "_094574_", "_094575_",
-    "_094576_", "_094577_", "_094578_", "_094671_", "_094672_", "_094673_",
-    "hold17065", "hold17066", "hold17067", "hold17068", "hold17795", "hold17796", "hold20455",
-    "place9841", "place14803"]
-reason = "tie cells of upd_data[59:58] replaced by the new output flops; dead cones of s_axi_rdata[1:0]_reg replaced by the patch's"
+except = ["_100510_", "_100511_", "_084858_", "_084854_", "_084852_", "_100293_", "_086640_",
+    "_086636_", "_086634_", "_099880_", "_088422_", "_088418_", "_088416_", "_099489_", "_094673_",
+    "_094480_", "_084856_", "_084857_", "_084853_", "_084851_", "_100292_", "_086638_", "_086639_",
+    "_086635_", "_086633_", "_099879_", "_088420_", "_088421_", "_088417_", "_088415_", "_099488_",
+    "hold17068", "place9841", "_084855_", "_084850_", "place14794", "_084849_", "_086637_",
+    "_086632_", "place14791", "_086631_", "_088419_", "_088414_", "place14787", "_088413_",
+    "_094672_", "_094479_", "place14879", "_084848_", "place14878", "_086630_", "place14852",
+    "_088412_", "place14827", "hold17067", "hold17796", "place14881", "place14854", "place14829",
+    "_094671_", "_094478_", "hold17066", "_094476_", "hold17795", "_094578_", "hold20455",
+    "_094477_", "hold17065", "_094573_", "_094577_", "place14803", "_094574_", "_094576_",
+    "_094575_"]
+reason = "tie cells of upd_data[59:58] replaced by the new output flops; dead cones of the rewired registers replaced by the patch's"
 
 # Version 2's own targets: no released cell moved, the release's ECO margins on setup
-# and hold, and a bound on the cells added, set before the layout run: the patch's 285
-# (257 logic cells and 28 flops from the resynthesized netlist), the 48 inverters that
-# the ECO script puts at the result registers for the compares' taps (its rule counts
-# them from the netlist and the released placement, before routing), and an allowance
-# of 45 for hold and slew buffers, 378 in all. The first bound, 330, left no room for
-# the taps: run 020 formed them at far released inverters and added 376 cells.
+# and hold, and a bound on the cells added, set before the timing ECO of run 022 ran: the
+# patch's 420 (389 logic cells and 31 flops from the resynthesized netlist), the 58 tap
+# inverters that the ECO script put at the registers behind far released inverters, and
+# an allowance of 60 for hold and slew buffers, 538 in all. Run 021 added 36 shift-mode
+# and 2 function-mode hold buffers for 28 flops, and 24 slew buffers that the ECO script
+# now forestalls; the allowance takes 45 for hold, scaled to 31 flops with room, and 15
+# for slew.
 [[goal]]
 figure = "cells_added"
-max = 378
+max = 538
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# Nets rerouted, set before run 021's sign-off read its figure: the 935 nets that run
-# 021's functional ECO lists to route, 387 more that run 020's timing ECO and router
-# rerouted beyond its own functional list (1,323 read by frozen on run 020's layout,
-# against 936 listed), and two for each of the 45 cells of the buffer allowance: 1,412.
+# Nets rerouted, set before run 022's timing ECO: the 1,144 nets that its functional ECO
+# lists to route, 387 more for those that the timing ECO and router reroute beyond that
+# list (run 020's count; run 021's was 351), and two for each of the 60 cells of the
+# buffer allowance: 1,651.
 [[goal]]
 figure = "nets_rerouted"
-max = 1412
+max = 1651
 
 [[goal]]
 figure = "setup_slack_ns"
