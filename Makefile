@@ -132,6 +132,8 @@ FUNCTIONAL := $(BUILD)/functional
 # The plan keeps the same-flow loop's slack on version 2's final layout at or above
 # release 1.2's at SS (run 018: read to carry-save +9.2 ps, carry-save to result +18.0 ps).
 LOOP_FLOOR := 9.2 18.0
+# Recovery is followed by a session that brings each half of the loop back to its floor.
+RECOVER_LOOP := eco/version2_loop.tcl
 # The layout picture draws the patch's cells and tap inverters (named version2_*) apart.
 ECO_PREFIX := version2_
 $(BUILD)/patch.json: $(BUILD)/synth.v FORCE
@@ -175,7 +177,8 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(SHIFT_LIB_DIR)/.unpacked FORCE
 
 recover: $(BUILD)/recover.odb
 $(BUILD)/recover.odb: $(BUILD)/eco.odb FORCE
-	$(call stage,recover,$< flow/recover.tcl scripts/workload_power.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON),$(OPENROAD) flow/recover.tcl)
+	$(call stage,recover,$< flow/recover.tcl scripts/workload_power.tcl flow/report.tcl constraints/func.sdc $(FLOW_COMMON) \
+		$(RECOVER_LOOP),{ $(OPENROAD) flow/recover.tcl $(if $(RECOVER_LOOP),&& LOOP_FLOOR="$(LOOP_FLOOR)" $(OPENROAD) $(RECOVER_LOOP)); })
 
 finish: $(BUILD)/final.gds
 $(BUILD)/final.odb: $(BUILD)/recover.odb FORCE
