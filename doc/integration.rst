@@ -264,7 +264,18 @@ release 1.2 keeps its floorplan. What changes for the NIC top:
   have +423.7 and +393.3 ps of setup at SS (``upd_data[57]``: +423.1 ps) and +40.1 and +52.9 ps of hold at FF.
 - ``CONFIG`` reads 0x00000302. A scheduler that may meet either version reads the version field before it uses
   the flags.
-- The scan chains hold 28 more flops. They are balanced again within one flop, so each chain's length changes,
+- Timer updates under back-pressure. Release 1.2 has two faults in its timer scanner that version 2 mends
+  (specification, "Timers"). A lane short of output credits gives every returning credit to a due timer event
+  while due words remain, so with the scheduler taking one update in 12 cycles and every flow due at each visit
+  of the scanner, a lane sends timer updates only (556 in 20,000 cycles) and its waiting events get none for as
+  long as that lasts. With time stopped (``TICK`` = 0) a due timer event still goes ahead of a waiting event in
+  about one read slot in eleven (909 timer updates against 9,091 events in 20,000 cycles). These figures are
+  version 2's bench runs ``backpressure`` and ``tick_stopped`` on release 1.2's scanner. While a lane's input
+  queue holds events, version 2's lane sends at least 8 event updates between two timer updates however slowly
+  the scheduler takes them (493 events and 62 timer updates in the same case), and none of its timer events goes
+  ahead of a waiting event while time stands still.
+  A scheduler that may hold ``upd_ready`` low for long stretches should take version 2.
+- The scan chains hold 31 more flops. They are balanced again within one flop, so each chain's length changes,
   and a tester program for release 1.2 must take the lengths of version 2.
 
 ``make version2`` writes version 2's hand-off set into ``build/v2/views/``, with the same files, names and
