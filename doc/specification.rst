@@ -226,8 +226,10 @@ it also goes ahead of waiting events once it has waited ``SCAN_WAIT`` read slots
 an output credit, which are the slots in which the lane could have issued. Like any event it needs an output
 credit. So while a lane's input queue holds an event at every read slot that begins with a credit, the lane
 sends at least ``SCAN_WAIT`` event updates between two of its timer updates, and its timers take at most one of
-every ``SCAN_WAIT`` + 1 of its updates, however slowly the scheduler takes them. Events of the lane that still
-wait in the shared FIFO behind another lane's event do not count, since the lane could not issue them. The scanners stay off until the memory clear has ended. Release 1.2 counts every read slot toward the
+every ``SCAN_WAIT`` + 1 of its updates, however slowly the scheduler takes them. A read slot that begins with a
+credit while the lane's input queue is empty and its next event still waits in the shared FIFO, behind another
+lane's event, counts toward the wait too, and the timer event then goes ahead of that event when it arrives. A
+lane whose events mostly wait so can send more timer updates than the share above. The scanners stay off until the memory clear has ended. Release 1.2 counts every read slot toward the
 pending event's wait, with or without a credit, and lets the event go ahead with time stopped too.
 
 Lateness bound. The walk needs at most 256 scan reads, each at most ``SCAN_WAIT`` + 1 read slots apart, and each

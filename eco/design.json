@@ -54,7 +54,7 @@
       "+test=commit",
       "+test=stalls",
       "+test=registers",
-      "+test=races",
+      "+test=races,forced_timer",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_port",
       "+test=tick_zero,tick_stopped"
