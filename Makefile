@@ -50,9 +50,10 @@ endef
 
 # Route of an ECO's changed nets
 # A route that stops on DRT-1231 writes its nets to eco_reroute.txt, and the session runs
-# again with their wires removed, up to three times in all.
+# again with their wires removed, up to five times in all (version 2's route in run 022
+# stopped at a third pin after the two of runs 020 and 021).
 define eco_route
-{ routed=0; for attempt in 1 2 3; do \
+{ routed=0; for attempt in 1 2 3 4 5; do \
 	if FLOW_OUT=$(1) FLOW_CORNERS="$(ECO_CORNERS)" $(OPENROAD) flow/eco_route.tcl; then routed=1; break; fi; \
 	test -s $(1)/eco_reroute.txt || break; \
 done; test $$routed = 1; }
@@ -126,7 +127,7 @@ else
 # take the place of the route stage's for the timing ECO, recovery and finish below.
 # The router can stop on DRT-1231 at a net that the patch did not touch, as release
 # 1.2's own ECO route does at u_dispatch.fifo_words[946]_reg/SE (runs 018, 020), so the
-# route runs up to three times, each with the wires of the nets that stopped it removed.
+# route runs up to five times, each with the wires of the nets that stopped it removed.
 RELEASE_BUILD := build/flow
 FUNCTIONAL := $(BUILD)/functional
 # The plan keeps the same-flow loop's slack on version 2's final layout at or above
