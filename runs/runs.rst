@@ -13,7 +13,9 @@ rebuild on another machine did not repeat (run 016); release 1.0 was run 011, th
 Version 2 (rate-bound flags) is a functional ECO on release 1.2's final database; run 020 rebuilt release 1.2 and
 ran the ECO's function checks and its first stage (``runs/020_version2.rst``), and run 021 read run 020's layout,
 moved the compares' taps to the result registers and took version 2 to its sign-off run, SIGNOFF FAIL on
-``goals`` (``runs/021_version2_taps.rst``).
+``goals`` (``runs/021_version2_taps.rst``). Run 022 rebuilt release 1.2 on another machine (same MD5 sum), added
+the timer scanner's mend to version 2 and built it again, SIGNOFF FAIL on ``equiv``
+(``runs/022_version2_timer_mend.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +334,16 @@ moved the compares' taps to the result registers and took version 2 to its sign-
      - 66,452; 395 added, 25 removed
      - 9,188.8 (sign-off)
      - 021_version2_taps
+   * - 022
+     - 85d56bc to 2257665 (version 2)
+     - 3
+     - release 1.2 rebuilt (``final.odb`` as run 018's); version 2 with the timer mend to GDS, views and sign-off
+       (FAIL: ``equiv``, 12 wait-count registers differ from the resynthesized netlist)
+     - +5.9 (sign-off)
+     - 0.0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 66,527; 519 added, 74 removed
+     - 9,191.9 (sign-off)
+     - 022_version2_timer_mend

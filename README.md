@@ -65,7 +65,15 @@ commit 93702a5) added leakage recovery by slack to release 1.0 (run 011, commit 
 
 Version 2 adds two rate-bound flags to the update word, `rate_at_max` (bit 59) and `rate_at_min` (bit 58), and
 reads 2 in `CONFIG`'s version field (`doc/interface.rst`, "Rate-bound flags"); every other port, field and
-register, the latency and the throughput stay as in release 1.2. It is made as a functional ECO on release 1.2's
+register, the latency and the throughput stay as in release 1.2. It also mends two faults of release 1.2's timer
+scanner, which release 1.2 keeps. In release 1.2 a pending timer event counts every read slot toward its wait, so
+a lane short of output credits gives every returning credit to a due timer event while due words remain, and its
+waiting events get no update for as long as that lasts (with every flow due and the scheduler taking one update
+in 12 cycles, 556 timer updates and no event update per lane in 20,000 cycles); and with `TICK` = 0 a due timer
+event still takes about one read slot in eleven from a waiting event. In version 2 the wait counts only read
+slots that begin with an output credit and is cleared while time stands still, so a lane whose input queue holds
+events sends at least 8 event updates between two timer updates (`doc/specification.rst`, "Timers"). The
+figures are version 2's bench runs `backpressure` and `tick_stopped` on both scanners (`runs/022_version2_timer_mend.rst`). It is made as a functional ECO on release 1.2's
 final database, since the NIC top integrates that release: `rtl/`, the flow, the constraints and `make signoff`'s
 release build stay as they are, and the change is a patch (`eco/version2.patch`) that make applies to a copy in
 `build/v2/src`. `eco/netlist_patch.py` compares the copy's resynthesized netlist with release 1.2's by simulation
@@ -75,38 +83,44 @@ balanced again), and the release's timing ECO, recovery, finish and views follow
 configuration is `signoff/lalibela_cce_v2.toml`: the same locked limits, the patched RTL, a `[frozen]` table
 against release 1.2's final database and goals of its own. Release 1.2 stays the signed-off version 1.
 
-![Version 2's final layout, run 021: the patch's cells and tap inverters (named version2_*) orange, drawn 2 um larger than they are; macros brown, flops green, logic blue-grey](doc/images/version2_routed.png)
+![Version 2's final layout, run 022: the patch's cells and tap inverters (named version2_*) orange, drawn 2 um larger than they are; macros brown, flops green, logic blue-grey](doc/images/version2_routed.png)
 
 The picture is `make version2-image` (`scripts/layout_image.tcl` and `scripts/layout_image.py`), copied from
 `build/v2/flow/final.png` into `doc/images/`.
 
-**Status: version 2 is not signed off.** Its last layout, run 021 (commits 0eac3b2 to 53996ec,
-`runs/021_version2_taps.rst`), gave SIGNOFF FAIL with 28 checks passed: `goals` failed on `cells_added`, 395
-against the bound of 378 stated before the run, and `record` had no row of version 2's figures until a second
-run, with `--record`, wrote them (same verdict on `goals`, same figures). Every own script passed on its layout but one line of `power-report`: the same-flow
-loop's carry-save-to-result half reads +16.9 ps at SS, under release 1.2's +18.0 ps, which the plan keeps as a
-floor. `signoff run --release` was not run on version 2, since its full run does not pass. Release 1.2 stays the
-signed-off version 1.
+**Status: version 2 is not signed off.** Its last layout, run 022 (commits 85d56bc to 2257665,
+`runs/022_version2_timer_mend.rst`), which also carries the timer scanner's mend, gave SIGNOFF FAIL on `equiv`:
+12 of 8,942 registers' next states in the layout differ from the resynthesized netlist, the three lanes' new
+wait counts (`u_scan.pending_wait[3:0]_reg`). `eco/netlist_patch.py` matches version 2's nets to released nets by
+their values on uniform random words, and a simulation with sparse and dense words shows two of those registers
+differing where the uniform words show none, so the patch took released nets that differ from the new ones only
+on rare values; which nets was not traced. The layout is therefore not version 2's RTL, and `rtl` fails on the same registers (11 of 9,008). `goals` also
+failed on `nets_rerouted`, 2,127 against the bound of 1,651 stated before the timing ECO: the estimate of the
+nets that the timing ECO and router reroute beyond the functional ECO's list (387, from run 020) fell short of
+run 022's (about 970, with four detailed routes). The other 26 checks passed. `signoff run --release` was not
+run on version 2. Release 1.2 stays the signed-off version 1.
 
-On release 1.2's final database (rebuilt in run 020 with run 018's MD5 sum), run 021's functional ECO added the
-patch's 285 cells (257 logic cells, 28 scan flops) and 48 tap inverters at the result registers, removed 25 cells
-and balanced the chains at 1,116 and 1,117 flops. After the release's timing ECO, recovery and finish, the
-sign-off command read setup +6.3 ps at SS, hold +10.0 ps at FF and +17.3 ps at TT in both modes (+29.9 and
-+29.5 ps at SS), 0 DRC markers, IR drop 1.74%, 45.68 mW on the workload, no released cell moved (`frozen`
-passed, 6 of 6), and `equiv` and `rtl` proved the layout against the patched RTL and its resynthesized netlist.
+On release 1.2's final database (rebuilt in run 022 with run 018's MD5 sum), run 022's functional ECO added the
+patch's 420 cells (389 logic cells, 31 scan flops) and 58 tap inverters, removed 74 cells and balanced the chains
+at 1,117 and 1,118 flops; the timing ECO added 35 shift-mode hold buffers and 6 slew buffers (519 cells added,
+against the bound of 538 stated before it ran), and the new loop session after recovery brought the loop's
+carry-save-to-result half from +16.4 to +20.5 ps with one swap. The sign-off command read setup +5.9 ps at SS,
+hold +10.0 ps at FF and +17.3 ps at TT, worst data slew 0.3097 ns at SS, clock pin slew 39.2 ps at TT (run
+021: 57.7 ps), 0 DRC markers, IR drop 1.74%, 45.70 mW on the workload, no released cell moved (`frozen` passed,
+6 of 6), 519 cells added, and mutants 96.7% and 100%.
 
 | Step | Verdict |
 |---|---|
-| `make version2-bench` in the CI suite on a clean clone of commit f6d7b12 (run 020): the patched copy's 12 bench runs, four-state check and its fault | 12 BENCH PASS, XCHECK PASS, the fault refused; the CI suite passed in 19.7 minutes, version 2's function checks among them (4 passed, `lock` not applicable in a clone) |
-| Release 1.2's RTL under version 2's bench (run 020) | all 12 runs BENCH FAIL, as they must |
-| Bench faults on the patched copy, the release's nine and five new (run 020) | all 14 BENCH FAIL, as they must |
-| Release 1.2 rebuilt from an empty build folder (run 020, `make views THREADS=8`) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef |
-| Run 020's layout (the compares tapping far released inverters), `signoff run` in two parts (run 021) | `frozen` FAIL: 7 released inverters resized by the timing ECO's slew repair and moved by legalization; 376 cells added against 330; every layout, timing and deck check, `equiv`, `rtl` and `structure` passed; own scripts: `check-views` and `flat-timing` FAIL on `s_axi_rdata[1]` (-1.2 ps in the views, -5.6 ps flat at SS) |
-| Functional ECO, run 021 | 333 cells added (285 and 48 tap inverters), 25 removed, 935 nets to route, chains 1,116 and 1,117; placed database read no pin over the slew limit on placement estimates (168 in run 020; `scripts/eco_probe.tcl`) |
-| Route of the functional ECO, run 021 (three detailed routes, 14 threads) | 0 DRC markers, 66,390 cells; before repair setup -18.9 ps (SS), hold -34.4 ps (FF), worst slew at its limit |
-| Timing ECO, recovery, finish, views (run 021) | setup +6.3 ps (SS), hold +10.0 ps (FF), 17.3 ps (TT), slew 6.3% under; 395 cells added in all (36 + 2 hold buffers, 24 slew buffers); 66,452 cells |
-| `signoff run signoff/lalibela_cce_v2.toml -j 8` on run 021's layout | SIGNOFF FAIL, 28 passed; `goals`: `cells_added` 395 (at most 378); `cells_moved` 0, `nets_rerouted` 1,286 (at most 1,412), setup and hold goals met; `record`: no version 2 row |
-| Own scripts on run 021's layout | all pass, every bad case refused, except `power-report`'s loop floor (carry-save to result +16.9 ps against +18.0) |
+| Version 2's bench on the patch before the timer mend (commit dedeb89) and after it, runs `timers_lane,backpressure` and `tick_zero,tick_stopped` (run 022) | before: BENCH FAIL (0 event and 556 timer updates per lane; 9,091 events and 909 timer updates with `TICK` 0); after: BENCH PASS (493 to 495 event and 61 or 62 timer updates per lane; 10,000 events, no timer update) |
+| `races,forced_timer` on the mended patch and on a copy whose wait count runs past `SCAN_WAIT` (run 022) | PASS on the patch; the copy BENCH FAIL (the timer update did not go ahead of the event from the FIFO) |
+| `signoff run signoff/lalibela_cce_v2.toml --only lock,design,bench,coverage,mutants -j 4` (run 022) | SIGNOFF PARTIAL, 5 passed: latency 8, spread 1,000, single flow 500, coverage 100%, mutants 96.7% and 100% |
+| CI suite (`.ci/run`) on a clean clone of commit 4c6d6c8, at low priority beside version 2's route | passed in 30 minutes |
+| Release 1.2 rebuilt from an empty build folder (run 022, `make views THREADS=8`, AMD EPYC) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef, 2 hours 35 minutes to the views |
+| Functional ECO, run 022 | 478 cells added (420 and 58 tap inverters), 74 removed, 1,144 nets to route, chains 1,117 and 1,118, 245 wide-net buffers back to LVT; placed database: 53 pins over the slew limit, on the write strobes' nets |
+| Route of the functional ECO, run 022 (four detailed routes, 14 threads, the fourth by hand) | 0 DRC markers; before repair setup -122.4 ps (SS) at the new wait counts, hold -34.4 ps (FF) |
+| Timing ECO, recovery with the loop session, finish, views (run 022) | setup +5.9 ps (SS), hold +10.0 ps (FF); 35 hold and 6 slew buffers, 519 cells added in all; loop +9.6 and +20.5 ps; 66,527 cells |
+| `signoff run signoff/lalibela_cce_v2.toml -j 8 --record` on run 022's layout | SIGNOFF FAIL, 26 passed; `equiv` (12 registers) and `rtl` (11) on the wait counts, `goals` on `nets_rerouted` (2,127, at most 1,651); `cells_added` 519 (at most 538), `cells_moved` 0; figures written to `runs/signoff.csv` |
+| Own scripts on run 022's layout | `check-floorplan-final`, `clock-report` (`core_clk` 332.2 and 62.4 ps at SS), `vt-report`, `recover-shift`, `scan-shift`, `check-views` and `flat-timing` pass, every bad case refused; `power-report`, `xcheck` and `scan-shift-release-lengths` in the record |
 
 ## Targets and results
 
@@ -206,29 +220,29 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   timer event issues, which the specification leaves free. Catching it would need a cycle-exact model of the
   dispatcher.
 - The bench assumes a four-entry output queue and two merge words in its check of a commit under a long stall.
-- Version 2 is not signed off (run 021). Its `goals` fail on `cells_added`: 395 against 378. The first bound,
-  330, counted the patch and hold buffers; run 020 added 376, and its layout also failed `frozen`, since the
-  timing ECO resized seven released inverters that legalization moved. Run 021 formed the compares' taps at the
-  result registers with 48 inverters, and the bound was restated before the run as 285 + 48 + 45 = 378. The
-  run then added 36 + 2 hold buffers and 24 slew buffers: 4 on two scan-enable nets that new flops joined, and 20
-  on ten released fanout nets that the patch does not touch, whose drivers release 1.2's recovery had moved to
-  RVT and which the release's timing ECO, run again here, judges on placement estimates 6% under the limit.
-  Neither bound counted those. The bound was not raised after the run. The next run needs the ECO script to
-  keep those nets inside the timing ECO's margin (a faster threshold voltage for their released drivers, in
-  place, and new flops on scan-enable nets with room) and a bound restated before it.
-- Version 2's rows in `runs/signoff.csv` come from a `--record` run of run 021's layout, which fails `goals`;
+- Version 2 is not signed off (run 022): `equiv` fails on the 12 wait-count registers that the timer mend
+  rewired, since `eco/netlist_patch.py` matches nets on uniform random words and missed a difference that only
+  rare values show (half-sparse, half-dense words show it on two of the 12). The next run needs the patch's
+  matching to use biased words as well, and the patch proved against the resynthesized netlist before routing.
+  The bound on cells added was met (519 of 538) and no released cell moved.
+- The mend counts a read slot that begins with a credit toward a pending timer event's wait even when the lane's
+  input queue is empty and its next event still waits in the shared FIFO behind another lane's event, so that
+  event then follows the timer update. With one event per cycle, 31 of 32 to lane 0, every flow due and
+  `upd_ready` high, lane 1 sent 284 event and 1,707 timer updates on the mended RTL (a trial kept out of the
+  bench, since it fails the stated share). The specification states the behaviour; counting only slots in which
+  the queue holds an event would close it.
+- The bench's lateness check still uses 9,248 cycles net of `upd_ready`-low time, the specification's bound for a
+  lane whose read slots all begin with a credit; the bound that the specification gives while `upd_ready` stays
+  high is 18,464. Every run meets the tighter figure. The old `tick_zero` run's count of scanner visits assumes a
+  due word costs one read slot beyond its scan read, where the RTL takes two; it passes with its six due words per
+  lane.
+- The mend's `time_running_next` reads the register port's write strobes and the tick register's logic, and its
+  nets crossed the timing ECO's slew margin at placement (53 pins up to 339.9 ps) and its path started run 022's
+  route at -122.4 ps of setup; one pass of swaps and 6 slew buffers closed both. Reading `TICK`'s next-state nets
+  would avoid them.
+- Version 2's rows in `runs/signoff.csv` come from a `--record` run of run 022's layout, which fails `equiv`;
   they are a reference for the next run's `record` check, not signed-off figures. `make signoff` passes
   `SIGNOFF_FLAGS` to both configurations.
-- The plan keeps the same-flow loop's slack at or above release 1.2's at SS (+9.2 ps read to carry-save, +18.0 ps
-  carry-save to result). On run 021's final layout it reads +9.5 and +16.9 ps (run 020: +10.4 and +15.5), so
-  `power-report` fails its loop-floor line on version 2. On the worst path (`g_lane[2].u_lane.csa_carry[6]_reg`
-  to `result_state_word[2]_reg`) every cell delay equals release 1.2's within 0.4 ps; the launch clock arrives
-  1.4 ps later and the capture 1.0 ps later, and one net gained 0.1 fF. No fix is in the ECO script yet.
-- On run 021's layout the clock pin slew at TT reads 57.7 ps against the limit of 60 ps (release 1.2: 38.6 ps)
-  at `g_lane[0].u_lane.g_out_entry[1].stored[4]_reg/CLK`: the leaf that two new flops joined carries the same
-  capacitance as in run 020 (12.3 fF), where its slew was 29.3 ps, with the same driver and input slew, so the
-  difference lies in its rerouted wire (its resistance was not traced). Sign-off's `clocks` passed, with 2.3 ps
-  to spare.
 - Run 020's layout showed a port path that only the hand-off views catch: `s_axi_arvalid` to
   `s_axi_rdata[1]_reg`, through the patch's rewired cone, read +13.4 ps in the flow and at sign-off (which credit
   32.4 ps of common clock path) but -1.2 ps in the delivered views and -5.6 ps in flat timing at SS. Run 021's
@@ -239,16 +253,19 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   is set for a flow that is already at `rate_max`, on a first event and on a clamp. Whether the transmit
   scheduler wants a flow one LSB below `rate_max` treated as at the bound is open.
 - The ECO's detailed route stops on DRT-1231 at `u_dispatch.fifo_words[946]_reg/SE` (net19698) in release 1.2's
-  own ECO, in run 018 and again in run 020, and costs a second route each time (about 25 minutes at eight threads
-  on run 020's machine). Version 2's route of its changes stopped twice in runs 020 and 021, at that pin and then
-  at `g_lane[0].u_lane.g_out_entry[2].stored[51]_reg/D`, and routed clean at the third attempt.
-- All 28 new flops fall in the east band of chain 7, so balancing the chains hands released flops westward (96 in
-  run 021) and changes every chain's length; a tester program for release 1.2 does not serve version 2.
-- `eco/version2.tcl` repeats `flow/eco.tcl`'s short `net_pins` procedure (eight lines), since a shared file would
-  change the release's ECO stage's inputs.
-- The release's own sign-off and own scripts were not run on run 020's rebuild of release 1.2; it rests on its
-  `final.odb` having run 018's MD5 sum. `make signoff` as a whole, with both versions, has not been run through
-  on one build.
+  own ECO, in runs 018, 020 and 022, and costs a second route each time. Version 2's route of its changes
+  stopped twice in runs 020 and 021 and three times in run 022 (a third pin, `u_profiles.tick[10]_reg/SE`); the
+  Makefile allowed three attempts, so run 022's fourth, clean, was run by hand with the stage's command and the
+  stage's outputs and hash were written as the stage runner writes them. The Makefile now allows five.
+- 28 of the 31 new flops (the flags' output-queue and merge flops) fall in the east bands of chains 6 and 7, so
+  balancing the chains hands released flops westward (85 in run 022) and changes every chain's length; a tester
+  program for release 1.2 does not serve version 2.
+- `eco/version2.tcl` repeats `flow/eco.tcl`'s short `net_pins` procedure (eight lines), and
+  `eco/version2_loop.tcl` repeats `flow/recover.tcl`'s session opening and `read_eco_spef` (13 lines), since a
+  shared file would change the release's stage inputs.
+- The release's own sign-off and own scripts were not run on run 020's or run 022's rebuilds of release 1.2;
+  they rest on `final.odb` having run 018's MD5 sum. `make signoff` as a whole, with both versions, has not been
+  run through on one build.
 
 ## Layout of the repository
 
@@ -297,5 +314,5 @@ On a machine of this kind with an Intel Xeon at 2.0 GHz, release 1.2 alone took 
 020). CI runs `make -j 6 --output-sync=target test THREADS=8`, the suite's steps side by side: 19.7 minutes in a
 clean clone of commit f6d7b12 that shared the machine with a route at eight threads. Version 2's own steps run
 in the order `make version2` gives: its patched copy, synthesis, `patch` (the netlist patch), `route` (the
-functional ECO and its detailed route, up to three times on DRT-1231), then the release's `eco`, `recover` and
-`finish` stages and the views.
+functional ECO and its detailed route, up to five times on DRT-1231), then the release's `eco`, `recover` (with
+`eco/version2_loop.tcl` after it) and `finish` stages and the views.
