@@ -160,7 +160,9 @@ against the resynthesized one, with the same netlist reader and half the words s
 words) and half dense (their OR), shows lane 0's ``pending_wait[0]`` and ``[2]`` differing, where the uniform
 words show no register differing. So the patch took released nets that differ from the new ones only on rare
 values; which nets was not traced. The next run needs biased words in the patch's matching and a proof of the
-patch against the resynthesized netlist before the layout is routed.
+patch against the resynthesized netlist before the layout is routed. A trial of the matching with a third of the
+words sparse and a third dense (a copy of the script outside the tree) gave 327 logic cells to add against 389
+and 52,245 released nets matched against 51,972; that patch was neither proved nor laid out.
 
 ``nets_rerouted`` read 2,127 against the bound of 1,651 stated before the timing ECO. The bound took 387 nets
 beyond the functional ECO's list from run 020; run 022 rerouted about 970 beyond its list of 1,144, over four
