@@ -194,3 +194,5 @@ The own-check targets through version 2's make variables on run 022's layout, fo
      - 0 failures in every mode and corner (functional setup at SS +5.95 ps in the views and the flow); refused
    * - ``flat-timing`` and its bad case
      - 0 failures at the top in every mode and corner; refused
+   * - ``xcheck``
+     - XCHECK PASS, the fault XCHECK FAIL
