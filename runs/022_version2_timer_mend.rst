@@ -196,3 +196,9 @@ The own-check targets through version 2's make variables on run 022's layout, fo
      - 0 failures at the top in every mode and corner; refused
    * - ``xcheck``
      - XCHECK PASS, the fault XCHECK FAIL
+   * - ``power-report``
+     - PASS on its loop floor after recovery: read to carry-save +9.6 ps (floor 9.2), carry-save to result +20.5
+       ps (floor 18.0); workload power at TT 25.54 mW before and after recovery, leakage 1.001 and 0.999 mW
+       (standard cells 0.228 and 0.226 mW), activity on all 233,259 pins
+   * - ``scan-shift-release-lengths``
+     - refused as expected: release 1.2's chain lengths give 2,090 mismatches on version 2's layout

@@ -120,7 +120,7 @@ hold +10.0 ps at FF and +17.3 ps at TT, worst data slew 0.3097 ns at SS, clock p
 | Route of the functional ECO, run 022 (four detailed routes, 14 threads, the fourth by hand) | 0 DRC markers; before repair setup -122.4 ps (SS) at the new wait counts, hold -34.4 ps (FF) |
 | Timing ECO, recovery with the loop session, finish, views (run 022) | setup +5.9 ps (SS), hold +10.0 ps (FF); 35 hold and 6 slew buffers, 519 cells added in all; loop +9.6 and +20.5 ps; 66,527 cells |
 | `signoff run signoff/lalibela_cce_v2.toml -j 8 --record` on run 022's layout | SIGNOFF FAIL, 26 passed; `equiv` (12 registers) and `rtl` (11) on the wait counts, `goals` on `nets_rerouted` (2,127, at most 1,651); `cells_added` 519 (at most 538), `cells_moved` 0; figures written to `runs/signoff.csv` |
-| Own scripts on run 022's layout | `check-floorplan-final`, `clock-report` (`core_clk` 332.2 and 62.4 ps at SS), `vt-report`, `recover-shift`, `scan-shift`, `check-views`, `flat-timing` and `xcheck` pass, every bad case refused; `power-report` and `scan-shift-release-lengths` in the record |
+| Own scripts on run 022's layout | `check-floorplan-final`, `clock-report` (`core_clk` 332.2 and 62.4 ps at SS), `vt-report`, `recover-shift`, `scan-shift`, `check-views`, `flat-timing`, `xcheck` and `power-report` (loop floor met, +9.6 and +20.5 ps) pass, every bad case and `scan-shift-release-lengths` refused |
 
 ## Targets and results
 
