@@ -261,7 +261,7 @@ release 1.2 keeps its floorplan. What changes for the NIC top:
 - ``upd_data[59]`` and ``upd_data[58]`` are driven by the merge's output register like the rest of the word. In
   release 1.2 they are tied low. They carry the update port's 625 ps output budget, as every other ``upd_data``
   bit does, and a top that timed them as constants must time them now. In version 2's views from run 021 they
-  have +423.7 and +393.3 ps of setup at SS (``upd_data[57]``: +423.1 ps) and +40.1 and +52.9 ps of hold at FF.
+  had +423.7 and +393.3 ps of setup at SS (``upd_data[57]``: +423.1 ps) and +40.1 and +52.9 ps of hold at FF.
 - ``CONFIG`` reads 0x00000302. A scheduler that may meet either version reads the version field before it uses
   the flags.
 - Timer updates under back-pressure. Release 1.2 has two faults in its timer scanner that version 2 mends
@@ -281,7 +281,6 @@ release 1.2 keeps its floorplan. What changes for the NIC top:
 ``make version2`` writes version 2's hand-off set into ``build/v2/views/``, with the same files, names and
 corners as release 1.2's set in ``build/views/``, each timing file again in a session of its own. The cell of the
 abstract and of the timing models is still ``lalibela_cce``, so a top level reads one version or the other, not
-both. On run 021's layout ``check-views`` and ``flat-timing`` passed (two instances at a top, every mode and
-corner); the register port's rewired read-data bit ``s_axi_rdata[1]`` has +13.5 ps of setup at SS in the views
-from ``s_axi_arvalid``. Version 2 is not signed off (README, "Version 2"), so these views are for trial
-integration only.
+both. On run 022's layout ``check-views`` and ``flat-timing`` passed (two instances at a top, every mode and
+corner; functional setup at SS +5.95 ps in the views). Version 2 is not signed off (README, "Version 2"), so these
+views are for trial integration only.
