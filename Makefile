@@ -137,9 +137,23 @@ LOOP_FLOOR := 9.2 18.0
 RECOVER_LOOP := eco/version2_loop.tcl
 # The layout picture draws the patch's cells and tap inverters (named version2_*) apart.
 ECO_PREFIX := version2_
+# The patch is written only once eco/patch_proof.py proves it against the resynthesized
+# netlist.
 $(BUILD)/patch.json: $(BUILD)/synth.v FORCE
-	$(call stage,patch,$< $(RELEASE_BUILD)/final.v eco/netlist_patch.py,\
+	$(call stage,patch,$< $(RELEASE_BUILD)/final.v eco/netlist_patch.py eco/patch_proof.py,\
 		$(PYTHON_EXE) eco/netlist_patch.py $(FLOW_LIB_DIR) $(RELEASE_BUILD)/final.v $< $@)
+
+# A patch made in one round, without the proof's counterexamples, as run 022's was, must
+# be refused by the proof at a rewired wait count, and not written.
+.PHONY: patch-proof-bad
+patch-proof-bad: $(BUILD)/synth.v
+	@rm -f $(BUILD)/patch_bad.json; log=$(BUILD)/patch_bad.log; \
+	if PATCH_ROUNDS=1 $(PYTHON_EXE) eco/netlist_patch.py $(FLOW_LIB_DIR) $(RELEASE_BUILD)/final.v $< \
+		$(BUILD)/patch_bad.json > $$log 2>&1; then echo "patch-proof-bad: the one-round patch passed"; exit 1; fi; \
+	grep -E "^(patch: round|proof: (abc|differs))" $$log; \
+	grep -q "^proof: differs at .*u_scan.pending_wait" $$log && grep -q "not proved in 1 rounds" $$log \
+		&& test ! -e $(BUILD)/patch_bad.json || { echo "patch-proof-bad: failed for another reason"; tail -3 $$log; exit 1; }; \
+	echo "patch-proof-bad: refused as expected"
 
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/patch.json FORCE
@@ -569,7 +583,7 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	signoff run $(SIGNOFF_V2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2)/signoff/full || status=1; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
-	$(V2_MAKE) $(OWN_CHECKS) scan-shift-release-lengths || status=1; \
+	$(V2_MAKE) $(OWN_CHECKS) scan-shift-release-lengths patch-proof-bad || status=1; \
 	exit $$status
 
 # The CI suite, as the README gives it

@@ -7,9 +7,14 @@ Both netlists are simulated on the same random values of their registers, macros
 input ports, which match by name. A net of the resynthesized netlist whose values equal
 those of a released net is taken from the layout; the rest of the logic in front of a
 new register, a register whose next state changed, or an output port whose value changed
-is copied as new cells. The patch is written as JSON for the ECO session.
+is copied as new cells. A match by value can be wrong where the random values miss the
+difference, so each patch is proved (eco/patch_proof.py) against the resynthesized
+netlist before it is written: a counterexample of a failed proof joins the simulated
+values and the patch is made again, up to PATCH_ROUNDS rounds (20). The patch is written
+as JSON for the ECO session only once proved.
 """
 import json
+import os
 import re
 import sys
 import zlib
@@ -140,10 +145,17 @@ def read_netlist(path):
     return ports, instances
 
 
-def variable(key):
+def variable(key, counterexamples=()):
     seed = zlib.crc32(key.encode())
-    return np.random.default_rng(seed).integers(0, 2**63, WORDS, dtype=np.uint64) * np.uint64(2) + \
+    values = np.random.default_rng(seed).integers(0, 2**63, WORDS, dtype=np.uint64) * np.uint64(2) + \
         np.random.default_rng(seed + 1).integers(0, 2, WORDS, dtype=np.uint64)
+    # The proof's counterexamples take the first patterns, one each.
+    for index, values_of in enumerate(counterexamples):
+        if key in values_of:
+            word, bit = divmod(index, 64)
+            mask = np.uint64(1 << bit)
+            values[word] = (values[word] | mask) if values_of[key] else (values[word] & ~mask)
+    return values
 
 
 class Netlist:
@@ -165,16 +177,17 @@ class Netlist:
         self.values = {}
         self.cells = cells
 
-    def simulate(self):
+    def simulate(self, counterexamples=()):
+        self.values = {}
         zero = np.zeros(WORDS, dtype=np.uint64)
         ones = ~zero
         for net, (name, pin) in self.driver.items():
             if name == "port":
-                self.values[net] = variable("port " + pin)
+                self.values[net] = variable("port " + pin, counterexamples)
                 continue
             master = self.instances[name][0]
             if SEQUENTIAL.match(master):
-                self.values[net] = variable(f"{name}/{pin}")
+                self.values[net] = variable(f"{name}/{pin}", counterexamples)
             elif TIE.match(master):
                 self.values[net] = ones if master.startswith("TIEHI") else zero
         compiled = {}
@@ -217,6 +230,7 @@ def popcount(values):
 
 
 def main():
+    import patch_proof
     liberty_dir, released_path, resynthesized_path, patch_path = sys.argv[1:5]
     cells = read_liberty(liberty_dir)
     for master in ("fakeram_256x128", "fakeram_256x64"):
@@ -224,8 +238,43 @@ def main():
         cells[master] = macro
     released = Netlist(released_path, cells)
     resynthesized = Netlist(resynthesized_path, cells)
-    released.simulate()
-    resynthesized.simulate()
+    # Rounds: simulate, patch, prove. A net matched by value can differ on values that
+    # the random words missed; the proof's counterexample is then simulated too, so the
+    # next round matches no net that it tells apart. The patch is written once proved.
+    rounds = int(os.environ.get("PATCH_ROUNDS", "20"))
+    counterexamples = []
+    for round_number in range(1, rounds + 1):
+        released.simulate(counterexamples)
+        resynthesized.simulate(counterexamples)
+        patch = make_patch(released, resynthesized, cells)
+        print(f"patch: round {round_number}, {len(counterexamples)} counterexamples simulated, "
+              f"{len(patch['cells'])} logic cells")
+        proved, found = patch_proof.prove(released, resynthesized, cells, patch,
+                                          Path(patch_path).with_suffix(".proof"))
+        if proved:
+            break
+        if found is None or found in counterexamples or len(counterexamples) >= WORDS * 64:
+            raise SystemExit("patch: the proof failed without a new counterexample")
+        counterexamples.append(found)
+    else:
+        raise SystemExit(f"patch: not proved in {rounds} rounds")
+    print(f"patch: proved equal to the resynthesized netlist in round {round_number}")
+    Path(patch_path).write_text(json.dumps(patch, indent=1) + "\n")
+    changed, outputs, flops, new_cells = (patch["registers_changed"], patch["outputs_changed"],
+                                          patch["flops"], patch["cells"])
+    added, removed = patch["registers_added"], patch["registers_removed"]
+    masters = {}
+    for cell in new_cells:
+        masters[cell["master"]] = masters.get(cell["master"], 0) + 1
+    print(f"patch: {len(added)} registers added, {len(changed)} changed, {len(removed)} removed: "
+          f"{' '.join(changed + removed)}")
+    print(f"patch: {len(outputs)} output ports changed: {' '.join(outputs)}")
+    print(f"patch: {len(new_cells)} logic cells and {len(flops)} flops to add, "
+          f"{patch['matched']} released nets matched by value")
+    print("patch: cells " + " ".join(f"{master}:{count}" for master, count in sorted(masters.items())))
+
+
+def make_patch(released, resynthesized, cells):
 
     # Released nets by value
     # Of equal nets the one nearest its source is taken: a register, macro or port,
@@ -347,23 +396,12 @@ def main():
                       "clock": clock})
     rewired = [{"inst": name, "pin": "D", "net": reference(new_registers[name]["D"])} for name in changed]
     ports = [{"port": port, "net": reference(port)} for port in outputs]
-    patch = {"flops": flops, "cells": new_cells, "rewired": rewired, "ports": ports,
-             "registers_added": added, "registers_changed": changed, "registers_removed": removed,
-             "outputs_changed": outputs}
-    Path(patch_path).write_text(json.dumps(patch, indent=1) + "\n")
-    masters = {}
-    for cell in new_cells:
-        masters[cell["master"]] = masters.get(cell["master"], 0) + 1
-    print(f"patch: {len(added)} registers added, {len(changed)} changed, {len(removed)} removed: "
-          f"{' '.join(changed + removed)}")
-    print(f"patch: {len(outputs)} output ports changed: {' '.join(outputs)}")
-    print(f"patch: {len(new_cells)} logic cells and {len(flops)} flops to add, "
-          f"{len(released_by_value)} released nets matched by value")
-    print("patch: cells " + " ".join(f"{master}:{count}" for master, count in sorted(masters.items())))
+    return {"flops": flops, "cells": new_cells, "rewired": rewired, "ports": ports,
+            "registers_added": added, "registers_changed": changed, "registers_removed": removed,
+            "outputs_changed": outputs, "matched": len(released_by_value)}
 
 
 def read_liberty_macro(master):
-    import os
     path = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM" / f"{master}.lib"
     text = path.read_text()
     inputs = []

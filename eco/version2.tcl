@@ -490,14 +490,31 @@ foreach net [$block getNets] {
 puts "eco: $restored buffers of nets with [expr {$enable_fanout_max - 2}] loads or more back to LVT"
 
 # Nets to route
-# The nets whose pins changed lose their wires; the new ones have none.
+# The nets whose pins changed lose their wires; the new ones have none. So do the nets of
+# the three pins at which the route of the changes stopped on DRT-1231 in runs 018 and
+# 020 to 022 (a pin whose wire meets it in another routing tile than its access point;
+# flow/eco_route.tcl), so that the first route takes them afresh rather than a later one.
+set stop_pins [list {u_dispatch.fifo_words\[946\]_reg/SE} {g_lane\[0\].u_lane.g_out_entry\[2\].stored\[51\]_reg/D} \
+    {u_profiles.tick\[10\]_reg/SE}]
+set stop_nets {}
+foreach pin $stop_pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net at $pin"
+    }
+    dict set stop_nets [[$iterm getNet] getName] $pin
+}
 set changed_nets 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net])} {
+    if {![$net isSpecial] && (![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]
+                              || [dict exists $stop_nets $name])} {
         incr changed_nets
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+        }
+        if {[dict exists $stop_nets $name]} {
+            puts "eco: wire of $name removed for [dict get $stop_nets $name]"
         }
     }
 }
