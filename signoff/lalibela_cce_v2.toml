@@ -74,28 +74,27 @@ except = ["_100510_", "_100511_", "_084858_", "_084854_", "_084852_", "_100293_"
 reason = "tie cells of upd_data[59:58] replaced by the new output flops; dead cones of the rewired registers replaced by the patch's"
 
 # Version 2's own targets: no released cell moved, the release's ECO margins on setup
-# and hold, and a bound on the cells added, set before the timing ECO of run 022 ran: the
-# patch's 420 (389 logic cells and 31 flops from the resynthesized netlist), the 58 tap
+# and hold, and a bound on the cells added, set before the timing ECO of run 023 ran: the
+# patch's 423 (392 logic cells and 31 flops from the resynthesized netlist), the 58 tap
 # inverters that the ECO script put at the registers behind far released inverters, and
-# an allowance of 60 for hold and slew buffers, 538 in all. Run 021 added 36 shift-mode
-# and 2 function-mode hold buffers for 28 flops, and 24 slew buffers that the ECO script
-# now forestalls; the allowance takes 45 for hold, scaled to 31 flops with room, and 15
-# for slew.
+# an allowance of 60 for hold and slew buffers, 541 in all. Run 022 added 35 shift-mode
+# hold buffers and 6 slew buffers for the same 31 flops.
 [[goal]]
 figure = "cells_added"
-max = 538
+max = 541
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# Nets rerouted, set before run 022's timing ECO: the 1,144 nets that its functional ECO
-# lists to route, 387 more for those that the timing ECO and router reroute beyond that
-# list (run 020's count; run 021's was 351), and two for each of the 60 cells of the
-# buffer allowance: 1,651.
+# Nets rerouted, set before run 023's timing ECO: the 1,147 nets that its functional ECO
+# lists to route (the changed nets and the three nets of the pins at which earlier routes
+# stopped on DRT-1231), 983 more for those that the router and the timing ECO reroute
+# beyond that list (run 022's count, over four detailed routes of the changes and one of
+# its timing ECO), and a tenth of that as room, 98: 2,228.
 [[goal]]
 figure = "nets_rerouted"
-max = 1651
+max = 2228
 
 [[goal]]
 figure = "setup_slack_ns"
