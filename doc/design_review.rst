@@ -267,5 +267,12 @@ sign-off:
   on release 1.2's recovered database, buffered ten released fanout nets that the patch does not touch (20
   buffers) and two scan-enable nets that new flops joined (4). ``goals`` fails on ``cells_added``.
 
+Run 023 (``runs/023_version2_proved_patch.rst``), with the timer scanner's mend in the patch, passed version 2's
+sign-off (SIGNOFF PASS, 29 passed): ``scan-shift`` shifts every chain at the lengths traced on its database and
+``scan-shift-release-lengths`` is refused (fault 9); the chains stand at 1,117 and 1,118 flops, 85 handed, and
+``check-floorplan-final`` passed (fault 10); ``frozen`` passed, 6 of 6, 0 cells moved, every ``except`` entry
+matched (fault 11); ``cells_added`` read 522 against the bound of 541 stated before the timing ECO (the patch's
+423, 58 tap inverters, 60 for buffers), with 34 hold and 7 slew buffers added (fault 12).
+
 The plan also placed ``CONFIG`` in the register port's read mux. It is formed in the profile block's read mux,
 as the specification's section "Units" says.

@@ -281,6 +281,6 @@ release 1.2 keeps its floorplan. What changes for the NIC top:
 ``make version2`` writes version 2's hand-off set into ``build/v2/views/``, with the same files, names and
 corners as release 1.2's set in ``build/views/``, each timing file again in a session of its own. The cell of the
 abstract and of the timing models is still ``lalibela_cce``, so a top level reads one version or the other, not
-both. On run 022's layout ``check-views`` and ``flat-timing`` passed (two instances at a top, every mode and
-corner; functional setup at SS +5.95 ps in the views). Version 2 is not signed off (README, "Version 2"), so these
-views are for trial integration only.
+both. On run 023's layout ``check-views`` and ``flat-timing`` passed (two instances at a top, every mode and
+corner; functional setup at SS +5.82 ps in the views), and version 2's sign-off gave SIGNOFF PASS (README,
+"Version 2").

@@ -15,7 +15,8 @@ ran the ECO's function checks and its first stage (``runs/020_version2.rst``), a
 moved the compares' taps to the result registers and took version 2 to its sign-off run, SIGNOFF FAIL on
 ``goals`` (``runs/021_version2_taps.rst``). Run 022 rebuilt release 1.2 on another machine (same MD5 sum), added
 the timer scanner's mend to version 2 and built it again, SIGNOFF FAIL on ``equiv``
-(``runs/022_version2_timer_mend.rst``).
+(``runs/022_version2_timer_mend.rst``). Run 023 proved the patch against the resynthesized netlist before layout
+and built version 2 again, SIGNOFF PASS (``runs/023_version2_proved_patch.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +348,16 @@ the timer scanner's mend to version 2 and built it again, SIGNOFF FAIL on ``equi
      - 66,527; 519 added, 74 removed
      - 9,191.9 (sign-off)
      - 022_version2_timer_mend
+   * - 023
+     - 8ea0382, cf68887 (version 2)
+     - 3
+     - version 2 with a proved patch to GDS, views and sign-off (PASS, 29 passed); release 1.2's sign-off on run
+       022's rebuild (PASS)
+     - +5.8 (sign-off)
+     - 0.0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 66,530; 522 added, 74 removed
+     - 9,192.1 (sign-off)
+     - 023_version2_proved_patch

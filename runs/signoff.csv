@@ -28,7 +28,7 @@ lalibela_cce_v2,bench_spread_events_per_kcycle,1000
 lalibela_cce_v2,bench_spread_running_events_per_kcycle,1000
 lalibela_cce_v2,bench_workload_from_ns,8082
 lalibela_cce_v2,bench_workload_to_ns,59993
-lalibela_cce_v2,cell_area_um2,9191.92
+lalibela_cce_v2,cell_area_um2,9192.06
 lalibela_cce_v2,core_area_um2,24893
 lalibela_cce_v2,die_area_um2,26894.8
 lalibela_cce_v2,excepted_endpoints,16
@@ -36,8 +36,8 @@ lalibela_cce_v2,exceptions,8
 lalibela_cce_v2,hold_slack_ns,0.010008
 lalibela_cce_v2,max_delays_ns,1.25
 lalibela_cce_v2,period_ns,1.25
-lalibela_cce_v2,power_mw,45.6992
-lalibela_cce_v2,setup_slack_ns,0.005947
+lalibela_cce_v2,power_mw,45.7003
+lalibela_cce_v2,setup_slack_ns,0.005817
 lalibela_cce_v2,synth_cells,55975
 lalibela_cce_v2,timed_endpoints,37288
-lalibela_cce_v2,wire_length_um,497714
+lalibela_cce_v2,wire_length_um,497606

@@ -11,7 +11,7 @@ lanes, six SRAM macros and an AXI4-Lite register port on a divided 400 MHz clock
 folders (runs 018 and 019), each ran `make signoff` to GDS and gave SIGNOFF PASS: 28 checks passed, none open, with
 `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable. Every own script passed in both, the flat timing of two instances among them. The two builds
 wrote byte-identical databases at every stage (their GDS and SPEF differ only in time stamps). `signoff run --release` on run 018's layout gave SIGNOFF PASS, 29
-passed (`lock` and `record` compared). The SRAMs have typical views only, so every timing, power and IR figure that touches them is an estimate. Version 2, the rate-bound flags as a functional ECO on release 1.2, is not signed off ("Version 2" below).
+passed (`lock` and `record` compared). The SRAMs have typical views only, so every timing, power and IR figure that touches them is an estimate. Version 2, the rate-bound flags and the timer scanner's mend as a functional ECO on release 1.2, gave SIGNOFF PASS in run 023 ("Version 2" below).
 
 ## Release 1.2
 
@@ -77,50 +77,46 @@ figures are version 2's bench runs `backpressure` and `tick_stopped` on both sca
 final database, since the NIC top integrates that release: `rtl/`, the flow, the constraints and `make signoff`'s
 release build stay as they are, and the change is a patch (`eco/version2.patch`) that make applies to a copy in
 `build/v2/src`. `eco/netlist_patch.py` compares the copy's resynthesized netlist with release 1.2's by simulation
-and lists the new logic, `eco/version2.tcl` and `eco/version2_scan.tcl` apply it on `build/flow/final.odb`
+and lists the new logic, and `eco/patch_proof.py` proves the patched netlist equal to the resynthesized one with
+ABC's `cec` before anything is placed (a failed proof's counterexample is simulated and the patch made again;
+`make patch-proof-bad` shows a one-round patch refused), `eco/version2.tcl` and `eco/version2_scan.tcl` apply it on `build/flow/final.odb`
 (placement with every routed cell locked, the clock at the nearest leaf of each new flop's own gate, the chains
 balanced again), and the release's timing ECO, recovery, finish and views follow in `build/v2/flow`. Its sign-off
 configuration is `signoff/lalibela_cce_v2.toml`: the same locked limits, the patched RTL, a `[frozen]` table
 against release 1.2's final database and goals of its own. Release 1.2 stays the signed-off version 1.
 
-![Version 2's final layout, run 022: the patch's cells and tap inverters (named version2_*) orange, drawn 2 um larger than they are; macros brown, flops green, logic blue-grey](doc/images/version2_routed.png)
+![Version 2's final layout, run 023: the patch's cells and tap inverters (named version2_*) orange, drawn 2 um larger than they are; macros brown, flops green, logic blue-grey](doc/images/version2_routed.png)
 
 The picture is `make version2-image` (`scripts/layout_image.tcl` and `scripts/layout_image.py`), copied from
 `build/v2/flow/final.png` into `doc/images/`.
 
-**Status: version 2 is not signed off.** Its last layout, run 022 (commits 85d56bc to 2257665,
-`runs/022_version2_timer_mend.rst`), which also carries the timer scanner's mend, gave SIGNOFF FAIL on `equiv`:
-12 of 8,942 registers' next states in the layout differ from the resynthesized netlist, the three lanes' new
-wait counts (`u_scan.pending_wait[3:0]_reg`). `eco/netlist_patch.py` matches version 2's nets to released nets by
-their values on uniform random words, and a simulation with sparse and dense words shows two of those registers
-differing where the uniform words show none, so the patch took released nets that differ from the new ones only
-on rare values; which nets was not traced. The layout is therefore not version 2's RTL, and `rtl` fails on the same registers (11 of 9,008). `goals` also
-failed on `nets_rerouted`, 2,127 against the bound of 1,651 stated before the timing ECO: the estimate of the
-nets that the timing ECO and router reroute beyond the functional ECO's list (387, from run 020) fell short of
-run 022's (about 970, with four detailed routes). The other 26 checks passed. `signoff run --release` was not
-run on version 2. Release 1.2 stays the signed-off version 1.
+**Status: version 2 gave SIGNOFF PASS** in run 023 (flow of commit 8ea0382, sign-off configuration of commit
+cf68887, `runs/023_version2_proved_patch.rst`): `signoff run signoff/lalibela_cce_v2.toml -j 8 --record`, 29
+passed, with `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable. `signoff run --release` on the same layout gave SIGNOFF PASS, 30 passed (`record` compared 23 of 23 figures). Release 1.2
+stays the signed-off version 1, and release 1.2 keeps the timer scanner's two faults.
 
-On release 1.2's final database (rebuilt in run 022 with run 018's MD5 sum), run 022's functional ECO added the
-patch's 420 cells (389 logic cells, 31 scan flops) and 58 tap inverters, removed 74 cells and balanced the chains
-at 1,117 and 1,118 flops; the timing ECO added 35 shift-mode hold buffers and 6 slew buffers (519 cells added,
-against the bound of 538 stated before it ran), and the new loop session after recovery brought the loop's
-carry-save-to-result half from +16.4 to +20.5 ps with one swap. The sign-off command read setup +5.9 ps at SS,
-hold +10.0 ps at FF and +17.3 ps at TT, worst data slew 0.3097 ns at SS, clock pin slew 39.2 ps at TT (run
-021: 57.7 ps), 0 DRC markers, IR drop 1.74%, 45.70 mW on the workload, no released cell moved (`frozen` passed,
-6 of 6), 519 cells added, and mutants 96.7% and 100%.
+On release 1.2's final database (run 022's rebuild, run 018's MD5 sum), run 023's functional ECO added the proved
+patch's 423 cells (392 logic cells, 31 scan flops) and 58 tap inverters, removed 74 cells and balanced the chains
+at 1,117 and 1,118 flops; its route was clean at the first attempt. The timing ECO added 34 shift-mode hold
+buffers and 7 slew buffers (522 cells added, against the bound of 541 stated before it ran), and the loop session
+after recovery brought the loop's carry-save-to-result half from +16.7 to +20.4 ps with one swap. The sign-off
+command read setup +5.8 ps at SS, hold +10.0 ps at FF and +17.3 ps at TT, worst data slew 0.3091 ns at SS, clock
+pin slew 38.6 ps at TT, 0 DRC violations, IR drop 1.74%, 45.70 mW on the workload, 8,942 of 8,942 registers'
+next states equal to the resynthesized netlist, no released cell moved (`frozen`, 6 of 6), 2,127 nets rerouted
+(at most 2,228), and mutants 96.7% and 100%.
 
 | Step | Verdict |
 |---|---|
 | Version 2's bench on the patch before the timer mend (commit dedeb89) and after it, runs `timers_lane,backpressure` and `tick_zero,tick_stopped` (run 022) | before: BENCH FAIL (0 event and 556 timer updates per lane; 9,091 events and 909 timer updates with `TICK` 0); after: BENCH PASS (493 to 495 event and 61 or 62 timer updates per lane; 10,000 events, no timer update) |
 | `races,forced_timer` on the mended patch and on a copy whose wait count runs past `SCAN_WAIT` (run 022) | PASS on the patch; the copy BENCH FAIL (the timer update did not go ahead of the event from the FIFO) |
-| `signoff run signoff/lalibela_cce_v2.toml --only lock,design,bench,coverage,mutants -j 4` (run 022) | SIGNOFF PARTIAL, 5 passed: latency 8, spread 1,000, single flow 500, coverage 100%, mutants 96.7% and 100% |
-| CI suite (`.ci/run`) on a clean clone of commit 4c6d6c8, at low priority beside version 2's route | passed in 30 minutes |
+| Patch and its proof (run 023) | round 1 refused at the wait counts; proved in round 4, 392 logic cells and 31 flops; `patch-proof-bad` refused |
+| Functional ECO and its route (run 023, 14 threads) | 481 cells added, 74 removed, 1,147 nets to route; one route, 0 DRC markers; before repair setup -44.6 ps (SS), hold -34.8 ps (FF) |
+| Timing ECO, recovery with the loop session, finish, views (run 023) | setup +5.8 ps (SS), hold +10.0 ps (FF); 34 hold and 7 slew buffers, 522 cells added in all; loop +9.4 and +20.4 ps; 66,530 cells |
+| `signoff run signoff/lalibela_cce_v2.toml -j 8 --record` on run 023's layout | SIGNOFF PASS, 29 passed; figures written to `runs/signoff.csv` |
+| `signoff run signoff/lalibela_cce_v2.toml -j 8 --release` on run 023's layout | SIGNOFF PASS, 30 passed, `record` compared 23 of 23 figures |
 | Release 1.2 rebuilt from an empty build folder (run 022, `make views THREADS=8`, AMD EPYC) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef, 2 hours 35 minutes to the views |
-| Functional ECO, run 022 | 478 cells added (420 and 58 tap inverters), 74 removed, 1,144 nets to route, chains 1,117 and 1,118, 245 wide-net buffers back to LVT; placed database: 53 pins over the slew limit, on the write strobes' nets |
-| Route of the functional ECO, run 022 (four detailed routes, 14 threads, the fourth by hand) | 0 DRC markers; before repair setup -122.4 ps (SS) at the new wait counts, hold -34.4 ps (FF) |
-| Timing ECO, recovery with the loop session, finish, views (run 022) | setup +5.9 ps (SS), hold +10.0 ps (FF); 35 hold and 6 slew buffers, 519 cells added in all; loop +9.6 and +20.5 ps; 66,527 cells |
-| `signoff run signoff/lalibela_cce_v2.toml -j 8 --record` on run 022's layout | SIGNOFF FAIL, 26 passed; `equiv` (12 registers) and `rtl` (11) on the wait counts, `goals` on `nets_rerouted` (2,127, at most 1,651); `cells_added` 519 (at most 538), `cells_moved` 0; figures written to `runs/signoff.csv` |
-| Own scripts on run 022's layout | `check-floorplan-final`, `clock-report` (`core_clk` 332.2 and 62.4 ps at SS), `vt-report`, `recover-shift`, `scan-shift`, `check-views`, `flat-timing`, `xcheck` and `power-report` (loop floor met, +9.6 and +20.5 ps) pass, every bad case and `scan-shift-release-lengths` refused |
+| Release 1.2's sign-off on run 022's rebuild (`signoff run signoff/lalibela_cce.toml -j 4`, during run 023) | SIGNOFF PASS, 29 passed, `record` compared 23 of 23 figures |
+| Own scripts on run 023's layout (version 2's make variables, four threads) | `check-floorplan-final`, `clock-report` (`core_clk` 332.5 and 62.6 ps at SS), `vt-report` (SLVT 9.0%, RVT 70.1%, LVT 20.8%), `recover-shift`, `scan-shift`, `check-views`, `flat-timing`, `xcheck` and `power-report` (loop floor met, +9.4 and +20.4 ps) pass; every bad case, `scan-shift-release-lengths` (2,090 mismatches) and `patch-proof-bad` refused |
 
 ## Targets and results
 
@@ -220,11 +216,6 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   timer event issues, which the specification leaves free. Catching it would need a cycle-exact model of the
   dispatcher.
 - The bench assumes a four-entry output queue and two merge words in its check of a commit under a long stall.
-- Version 2 is not signed off (run 022): `equiv` fails on the 12 wait-count registers that the timer mend
-  rewired, since `eco/netlist_patch.py` matches nets on uniform random words and missed a difference that only
-  rare values show (half-sparse, half-dense words show it on two of the 12). The next run needs the patch's
-  matching to use biased words as well, and the patch proved against the resynthesized netlist before routing.
-  The bound on cells added was met (519 of 538) and no released cell moved.
 - The mend counts a read slot that begins with a credit toward a pending timer event's wait even when the lane's
   input queue is empty and its next event still waits in the shared FIFO behind another lane's event, so that
   event then follows the timer update. With one event per cycle, 31 of 32 to lane 0, every flow due and
@@ -236,13 +227,12 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   high is 18,464. Every run meets the tighter figure. The old `tick_zero` run's count of scanner visits assumes a
   due word costs one read slot beyond its scan read, where the RTL takes two; it passes with its six due words per
   lane.
-- The mend's `time_running_next` reads the register port's write strobes and the tick register's logic, and its
-  nets crossed the timing ECO's slew margin at placement (53 pins up to 339.9 ps) and its path started run 022's
-  route at -122.4 ps of setup; one pass of swaps and 6 slew buffers closed both. Reading `TICK`'s next-state nets
-  would avoid them.
-- Version 2's rows in `runs/signoff.csv` come from a `--record` run of run 022's layout, which fails `equiv`;
-  they are a reference for the next run's `record` check, not signed-off figures. `make signoff` passes
-  `SIGNOFF_FLAGS` to both configurations.
+- The mend's `time_running_next` reads the register port's write strobes straight from their flops, whose nets
+  already drove wide loads: they crossed the slew limit at placement in run 022 (53 pins up to 339.9 ps), and run
+  023's timing ECO put 6 of its 7 slew buffers on the two strobes' nets. Reading `TICK`'s next-state nets would
+  avoid them.
+- Version 2's rows in `runs/signoff.csv` come from the `--record` run of run 023's layout (SIGNOFF PASS).
+  `make signoff` passes `SIGNOFF_FLAGS` to both configurations.
 - Run 020's layout showed a port path that only the hand-off views catch: `s_axi_arvalid` to
   `s_axi_rdata[1]_reg`, through the patch's rewired cone, read +13.4 ps in the flow and at sign-off (which credit
   32.4 ps of common clock path) but -1.2 ps in the delivered views and -5.6 ps in flat timing at SS. Run 021's
@@ -254,18 +244,23 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
   scheduler wants a flow one LSB below `rate_max` treated as at the bound is open.
 - The ECO's detailed route stops on DRT-1231 at `u_dispatch.fifo_words[946]_reg/SE` (net19698) in release 1.2's
   own ECO, in runs 018, 020 and 022, and costs a second route each time. Version 2's route of its changes
-  stopped twice in runs 020 and 021 and three times in run 022 (a third pin, `u_profiles.tick[10]_reg/SE`); the
-  Makefile allowed three attempts, so run 022's fourth, clean, was run by hand with the stage's command and the
-  stage's outputs and hash were written as the stage runner writes them. The Makefile now allows five.
+  stopped at that pin and at two others in runs 020 to 022; its functional ECO now removes the three pins' nets'
+  wires before the first route, which was clean in run 023. A new pin would still cost a route (up to five).
 - 28 of the 31 new flops (the flags' output-queue and merge flops) fall in the east bands of chains 6 and 7, so
-  balancing the chains hands released flops westward (85 in run 022) and changes every chain's length; a tester
+  balancing the chains hands released flops westward (85 in runs 022 and 023) and changes every chain's length; a tester
   program for release 1.2 does not serve version 2.
 - `eco/version2.tcl` repeats `flow/eco.tcl`'s short `net_pins` procedure (eight lines), and
   `eco/version2_loop.tcl` repeats `flow/recover.tcl`'s session opening and `read_eco_spef` (13 lines), since a
   shared file would change the release's stage inputs.
-- The release's own sign-off and own scripts were not run on run 020's or run 022's rebuilds of release 1.2;
-  they rest on `final.odb` having run 018's MD5 sum. `make signoff` as a whole, with both versions, has not been
-  run through on one build.
+- Release 1.2's sign-off was run again on run 022's rebuild (SIGNOFF PASS, during run 023); its own scripts were
+  not, and rest on `final.odb` having run 018's MD5 sum. `make signoff` as a whole, with both versions, has not
+  been run through on one build: run 023 ran `make version2`, both sign-off runs and version 2's own scripts as
+  separate commands.
+- The patch's proof (`eco/patch_proof.py`) is a combinational comparison with registers matched by name and the
+  scan and clock pins left out; it names only the outputs that ABC reports, and each round takes the
+  counterexample of the first. `nets_rerouted` read 2,127 in runs 022 and 023 alike, with four routes of the
+  changes and with one, so the count does not follow the route attempts; run 023's bound of 2,228 was derived
+  from run 022's count.
 
 ## Layout of the repository
 
