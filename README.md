@@ -117,6 +117,7 @@ next states equal to the resynthesized netlist, no released cell moved (`frozen`
 | Release 1.2 rebuilt from an empty build folder (run 022, `make views THREADS=8`, AMD EPYC) | every stage as run 018, `final.odb` MD5 968e0b13e4c8a90c94b76845425679ef, 2 hours 35 minutes to the views |
 | Release 1.2's sign-off on run 022's rebuild (`signoff run signoff/lalibela_cce.toml -j 4`, during run 023) | SIGNOFF PASS, 29 passed, `record` compared 23 of 23 figures |
 | Own scripts on run 023's layout (version 2's make variables, four threads) | `check-floorplan-final`, `clock-report` (`core_clk` 332.5 and 62.6 ps at SS), `vt-report` (SLVT 9.0%, RVT 70.1%, LVT 20.8%), `recover-shift`, `scan-shift`, `check-views`, `flat-timing`, `xcheck` and `power-report` (loop floor met, +9.4 and +20.4 ps) pass; every bad case, `scan-shift-release-lengths` (2,090 mismatches) and `patch-proof-bad` refused |
+| CI suite (`.ci/run`) on a clean clone of commit 38b7765, with an empty HOME | passed in 10 minutes 17 seconds |
 
 ## Targets and results
 
@@ -278,7 +279,7 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
 
 ## Building and testing
 
-The project needs the tools of this machine kind: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
+The project needs the tools of this machine kind: Yosys with `read_slang` and its `yosys-abc` (which proves version 2's patch), OpenROAD and OpenSTA, Verilator,
 Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, `jq` and `bc`, and the
 `signoff` command. `signoff` is the project's sign-off and is not part of this repository, and only its
 SIGNOFF PASS counts as signed off. `build/` may be a link to a cache folder.
@@ -308,6 +309,6 @@ on one 15-core machine at eight threads each; the route stage (80 minutes) and t
 On a machine of this kind with an Intel Xeon at 2.0 GHz, release 1.2 alone took 4 hours 55 minutes to GDS (run
 020). CI runs `make -j 6 --output-sync=target test THREADS=8`, the suite's steps side by side: 19.7 minutes in a
 clean clone of commit f6d7b12 that shared the machine with a route at eight threads. Version 2's own steps run
-in the order `make version2` gives: its patched copy, synthesis, `patch` (the netlist patch), `route` (the
+in the order `make version2` gives: its patched copy, synthesis, `patch` (the netlist patch and its proof), `route` (the
 functional ECO and its detailed route, up to five times on DRT-1231), then the release's `eco`, `recover` (with
 `eco/version2_loop.tcl` after it) and `finish` stages and the views.
