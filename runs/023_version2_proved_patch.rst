@@ -156,5 +156,17 @@ runs:
    * - ``patch-proof-bad``
      - refused as expected at the wait counts of lane 2
 
-Not run: release 1.2's own scripts on run 022's rebuild, and ``make signoff`` as one command over both versions
-(the steps above ran as separate commands on the same build).
+``make signoff`` on one build
+----------------------------
+
+After the commits of the records, ``make signoff THREADS=8`` ran as one command on the same build folder (11:46
+to 13:52): every stage of both versions printed "up to date", both sets of views were written again, and it
+exited 0::
+
+   SIGNOFF PASS lalibela_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lalibela_cce_v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The second compares version 2's figures with the rows written above (``record`` passed). Every own script passed
+on both layouts and every bad case was refused, on release 1.2's rebuild as in run 018 (``core_clk`` 330.5 and
+61.7 ps at SS; SLVT 9.1%, RVT 70.0%, LVT 21.0% of 66,076 cells; loop +9.2 and +18.0 ps) and on version 2's with
+the figures of the table above, ``scan-shift-release-lengths`` and ``patch-proof-bad`` refused.

@@ -351,8 +351,8 @@ and built version 2 again, SIGNOFF PASS (``runs/023_version2_proved_patch.rst``)
    * - 023
      - 8ea0382, cf68887 (version 2)
      - 3
-     - version 2 with a proved patch to GDS, views and sign-off (PASS, 29 passed); release 1.2's sign-off on run
-       022's rebuild (PASS)
+     - version 2 with a proved patch to GDS, views and sign-off (PASS, 29 passed); ``make signoff`` of both
+       versions on one build (PASS on both)
      - +5.8 (sign-off)
      - 0.0
      - +10.0 (sign-off)

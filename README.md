@@ -92,7 +92,7 @@ The picture is `make version2-image` (`scripts/layout_image.tcl` and `scripts/la
 
 **Status: version 2 gave SIGNOFF PASS** in run 023 (flow of commit 8ea0382, sign-off configuration of commit
 cf68887, `runs/023_version2_proved_patch.rst`): `signoff run signoff/lalibela_cce_v2.toml -j 8 --record`, 29
-passed, with `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable. `signoff run --release` on the same layout gave SIGNOFF PASS, 30 passed (`record` compared 23 of 23 figures). Release 1.2
+passed, with `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable. `signoff run --release` on the same layout gave SIGNOFF PASS, 30 passed (`record` compared 23 of 23 figures), and `make signoff THREADS=8` on the same build ran both versions' sign-off and own scripts as one command: SIGNOFF PASS on both configurations, every own script passed and every bad case was refused. Release 1.2
 stays the signed-off version 1, and release 1.2 keeps the timer scanner's two faults.
 
 On release 1.2's final database (run 022's rebuild, run 018's MD5 sum), run 023's functional ECO added the proved
@@ -118,6 +118,7 @@ next states equal to the resynthesized netlist, no released cell moved (`frozen`
 | Release 1.2's sign-off on run 022's rebuild (`signoff run signoff/lalibela_cce.toml -j 4`, during run 023) | SIGNOFF PASS, 29 passed, `record` compared 23 of 23 figures |
 | Own scripts on run 023's layout (version 2's make variables, four threads) | `check-floorplan-final`, `clock-report` (`core_clk` 332.5 and 62.6 ps at SS), `vt-report` (SLVT 9.0%, RVT 70.1%, LVT 20.8%), `recover-shift`, `scan-shift`, `check-views`, `flat-timing`, `xcheck` and `power-report` (loop floor met, +9.4 and +20.4 ps) pass; every bad case, `scan-shift-release-lengths` (2,090 mismatches) and `patch-proof-bad` refused |
 | CI suite (`.ci/run`) on a clean clone of commit 38b7765, with an empty HOME | passed in 10 minutes 17 seconds |
+| `make signoff THREADS=8` on run 023's build (every stage up to date, both versions) | SIGNOFF PASS on both configurations (29 and 30 passed); every own script passes on both layouts and every bad case is refused; 2 hours 6 minutes |
 
 ## Targets and results
 
@@ -253,10 +254,6 @@ Nothing is pending in `signoff/pending`. These weaknesses and unfinished parts r
 - `eco/version2.tcl` repeats `flow/eco.tcl`'s short `net_pins` procedure (eight lines), and
   `eco/version2_loop.tcl` repeats `flow/recover.tcl`'s session opening and `read_eco_spef` (13 lines), since a
   shared file would change the release's stage inputs.
-- Release 1.2's sign-off was run again on run 022's rebuild (SIGNOFF PASS, during run 023); its own scripts were
-  not, and rest on `final.odb` having run 018's MD5 sum. `make signoff` as a whole, with both versions, has not
-  been run through on one build: run 023 ran `make version2`, both sign-off runs and version 2's own scripts as
-  separate commands.
 - The patch's proof (`eco/patch_proof.py`) is a combinational comparison with registers matched by name and the
   scan and clock pins left out; it names only the outputs that ABC reports, and each round takes the
   counterexample of the first. `nets_rerouted` read 2,127 in runs 022 and 023 alike, with four routes of the
